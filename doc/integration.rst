@@ -163,7 +163,8 @@ synchronizer. The TAP's own registers are not scanned, so ``test_mode`` holds th
 shift and capture. Each partition holds four chains, each led by a segment of the
 top's registers, and the top has four chains of its own, all within 5% of the
 longest. A lockup latch sits wherever a chain passes from one clock tree to another.
-The chain lengths come from the stitching run.
+The chain lengths come from the stitching run. Every ``scan_out`` bit is low while
+``scan_en`` is low.
 
 Each of the 20 SRAMs has its own March C- engine, launched by its bit of MBIST_CTRL
 and read through its ``done`` and ``fail`` bits in MBIST_STAT. The bit map is in the

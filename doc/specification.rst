@@ -450,7 +450,9 @@ top has four chains of its own and sixteen segments, each leading one partition
 chain, with lengths computed from the partitions' real chains so that every chain is
 within 5% of the longest. A lockup latch sits at every place where a chain passes
 from one clock tree to another. The TAP's registers are not scanned. The scan ports
-are declared in the RTL at both levels, with outputs tied low until stitching.
+are declared in the RTL at both levels, with outputs tied low until stitching. Each
+``scan_out`` port is driven through an AND with ``scan_en``, so it is low outside
+shift even where a chain ends on a register without a reset (finding P5).
 
 Floorplan
 ---------
@@ -502,8 +504,11 @@ growth is this grown area over the region.
 
 The four SRAMs stand R90 and MXR90 along the outer edge in two pairs, with the pins
 of each pair facing each other across an 80 um channel. Inside the halos the channel
-is 60 um wide. It holds the SRAM interface registers and opens into the logic below
-the SRAMs. With halos the row of four macros is 965.36 um wide and 804.48 um tall.
+is 60 um wide. It opens into the logic below the SRAMs. The placer puts the SRAM
+interface registers near the logic that feeds them, up to 600 um from the macro, and
+an SRAM input takes at most 0.6 ns of slew. So each SRAM input net whose driver
+stands more than 100 um away gets a buffer in the channel beside its pins after
+global placement, and the long wire ends on a cell input (finding P3). With halos the row of four macros is 965.36 um wide and 804.48 um tall.
 The logic fills an L around it, a strip along the spine edge that holds the mixers
 and accumulators and a strip along the arm. The logic east of the SRAMs is 0.8
 times as deep as the logic south of them (``FLOORPLAN_EAST_TO_SOUTH``). This ratio

@@ -162,6 +162,15 @@ module ifft #(
   logic [8:0]  sram_addr [0:3];
   logic [63:0] sram_wdata [0:3];
 
+  // Assertions start once a reset has acted
+  logic checking;
+
+  sfd_check_start u_check_start (
+    .clk(clk),
+    .rst_n(rst_n),
+    .checking(checking)
+  );
+
   for (genvar j = 0; j < 4; j++) begin : port
     logic       load_hit;
     logic       read_a_hit;
@@ -204,7 +213,7 @@ module ifft #(
 
     // Bank conflict: the odd latency and the even-length pauses keep this from happening
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checking) begin
         assert ((hits & (hits - 6'd1)) == 6'd0)
           else $error("ifft: two requests to FFT SRAM %0d in one cycle", j);
       end

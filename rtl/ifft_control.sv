@@ -182,6 +182,15 @@ module ifft_control #(
   assign readout_push = push_valid_line[PUSH_DELAY];
   assign readout_last = push_last_line[PUSH_DELAY];
 
+  // Assertions start once a reset has acted
+  logic checking;
+
+  sfd_check_start u_check_start (
+    .clk(clk),
+    .rst_n(rst_n),
+    .checking(checking)
+  );
+
   // Schedule
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,9 +204,9 @@ module ifft_control #(
       profile_pair <= '0;
       output_pair <= '0;
     end else begin
-      assert (!load_valid || load_accept)
+      assert (!checking || !load_valid || load_accept)
         else $error("ifft_control: load_valid while a profile is computed");
-      assert (!advance || slot[0] == stage_parity)
+      assert (!checking || !advance || slot[0] == stage_parity)
         else $error("ifft_control: issue after a pause of odd length");
 
       case (state)

@@ -34,6 +34,15 @@ module ifft_output_buffer #(
     end
   end
 
+  // Assertions start once a reset has acted
+  logic checking;
+
+  sfd_check_start u_check_start (
+    .clk(clk),
+    .rst_n(rst_n),
+    .checking(checking)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_last <= '0;
@@ -44,7 +53,7 @@ module ifft_output_buffer #(
       if (push) begin
         entry_last[write_pointer] <= push_last;
       end
-      assert (!push || count < (POINTER_WIDTH + 1)'(DEPTH))
+      assert (!checking || !push || count < (POINTER_WIDTH + 1)'(DEPTH))
         else $error("ifft_output_buffer: push into a full buffer");
       if (push) begin
         write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;

@@ -91,10 +91,19 @@ module norm_coef (
     end
   end
 
+  // Assertions start once a reset has acted
+  logic checking;
+
+  sfd_check_start u_check_start (
+    .clk(clk),
+    .rst_n(rst_n),
+    .checking(checking)
+  );
+
   // The dump register holds R until the next dump, far beyond this pipeline, so the
   // stages below read dump_i and dump_q directly.
   always_ff @(posedge clk) begin
-    assert (!(dump_valid && (magnitude_valid || index_valid || squaring || dividing || quotient_ready)))
+    assert (!checking || !(dump_valid && (magnitude_valid || index_valid || squaring || dividing || quotient_ready)))
       else $error("norm_coef: reference dump while the previous one is in progress");
   end
 

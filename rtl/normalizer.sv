@@ -47,13 +47,22 @@ module normalizer (
   logic signed [17:0] rounded;
   logic [15:0]        result;
 
+  // Assertions start once a reset has acted
+  logic checking;
+
+  sfd_check_start u_check_start (
+    .clk(clk),
+    .rst_n(rst_n),
+    .checking(checking)
+  );
+
   // Phase of the dwell: phase[j] is high in the (j + 1)th cycle after start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       word_valid <= 1'b0;
     end else begin
-      assert (!(start && (|phase))) else $error("normalizer: start while a dwell is in progress");
+      assert (!checking || !(start && (|phase))) else $error("normalizer: start while a dwell is in progress");
       phase <= {phase[12:0], start};
       word_valid <= phase[13];
     end

@@ -155,6 +155,15 @@ module seq (
     end
   end
 
+  // Assertions start once a reset has acted
+  logic checking;
+
+  sfd_check_start u_check_start (
+    .clk(clk),
+    .rst_n(rst_n),
+    .checking(checking)
+  );
+
   // Bank swap
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,8 +173,8 @@ module seq (
       drain_busy <= 1'b0;
       drain_start <= 1'b0;
     end else begin
-      assert (!(|dwell_last_done) || (pending && !active)) else $error("dwell_last_done outside a swap wait");
-      assert (!drained || drain_busy) else $error("drained while no drain is running");
+      assert (!checking || !(|dwell_last_done) || (pending && !active)) else $error("dwell_last_done outside a swap wait");
+      assert (!checking || !drained || drain_busy) else $error("drained while no drain is running");
       drain_start <= swap_ready;
       if (swap_ready) begin
         fill_bank <= !fill_bank;

@@ -174,14 +174,23 @@ module sfd_sram (
 
   assign enabled = macro_men || macro_bist_men;
 
+  // Assertions start once a reset has acted
+  logic checking;
+
+  sfd_check_start u_check_start (
+    .clk(macro_clock),
+    .rst_n(rst_n),
+    .checking(checking)
+  );
+
   // The history has no reset, so that changes during a reset are checked too
   always_ff @(posedge macro_clock) begin
     if (bist_enable_q != previous_bist_enable) begin
-      assert (!previous_enabled && !enabled)
+      assert (!checking || (!previous_enabled && !enabled))
         else $error("sfd_sram: A_MEN or A_BIST_MEN high at the macro edge before or at an A_BIST_EN change");
     end
     if (after_change) begin
-      assert (!enabled)
+      assert (!checking || !enabled)
         else $error("sfd_sram: A_MEN or A_BIST_MEN high at the macro edge after an A_BIST_EN change");
     end
     previous_bist_enable <= bist_enable_q;

@@ -16,6 +16,7 @@ CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LATCH = re.compile(r"^sg13g2_dl[lh]")
 FIRST_STAGE = re.compile(r"^first(\$|$)")
+PORT_GATE = re.compile(r"^sg13g2_and2_")
 
 
 def read_block(path):
@@ -310,11 +311,28 @@ def scan_loads(net, inverted=False, path=None):
         elif inst.getMaster().isBlock() and pin.startswith("scan_in"):
             found.append((iterm, inverted, path + [(net, iterm)]))
         else:
-            onward = through_output(inst)
+            onward = through_output(inst) or through_port_gate(iterm)
             if onward is not None and onward[0] is not None and onward[0].getId() not in visited \
                     and onward[0].getId() != net.getId():
                 found.extend(scan_loads(onward[0], inverted != onward[1], path + [(net, iterm)]))
     return found
+
+
+_enable_net_ids = {}
+
+
+def through_port_gate(iterm):
+    """Output net of the AND that holds a scan_out port low outside shift, entered at A."""
+    inst = iterm.getInst()
+    if not PORT_GATE.match(master_name(inst)) or iterm.getMTerm().getName() != "A":
+        return None
+    block = inst.getBlock()
+    if block.getId() not in _enable_net_ids:
+        _enable_net_ids[block.getId()] = {net.getId() for net in scan_enable_nets(block)}
+    enable = inst.findITerm("B").getNet()
+    if enable is None or enable.getId() not in _enable_net_ids[block.getId()]:
+        return None
+    return inst.findITerm("X").getNet(), False
 
 
 def leaf_loads(net, seen=None):

@@ -58,6 +58,12 @@ if {$mode in {func mbist}} {
   set_case_analysis 1 $test_mode_register
   # Capture: functional paths between chains
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Flow only: test_mode is a constant in every sign-off mode, written through the TAP before
+  # shift or capture starts, so its hold at the clock gates' test enables is no real path and
+  # needs no delay cells (1,338 hold endpoints after the tree in run top-route-4, the worst at
+  # a window gate of the register file)
+  set_false_path -hold -through $test_mode_register
 }
 
 # Drivers and loads

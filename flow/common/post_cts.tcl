@@ -23,5 +23,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SFD_SDC)
 estimate_parasitics -placement
 repair_timing_helper
-detailed_placement
+
+# At the top, the west end of the arm holds the front-end ports' buffers and registers in
+# 60 um of height, and after the hold repair 9 of its cells found no site within the default
+# 240 um (run top-route-4). Those go further along the arm.
+if {[catch {detailed_placement} message]} {
+  puts "Detailed placement with the default displacement failed: $message"
+  detailed_placement -max_displacement {1500 100}
+}
 check_placement -verbose

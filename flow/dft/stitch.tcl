@@ -147,7 +147,7 @@ puts $message
 set scan_en_net [dft::port_load_net $scan_en]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
-set port_buffer_master [$db findMaster sg13g2_buf_4]
+set port_gate_master [$db findMaster sg13g2_and2_2]
 set stream [open $order_output r]
 while {[gets $stream line] >= 0} {
   set fields [split $line]
@@ -208,14 +208,16 @@ while {[gets $stream line] >= 0} {
       $driver disconnect
       odb::dbInst_destroy $driver_inst
     }
-    # A port buffer between the latch and the port, at the core edge nearest the port; the
-    # placement legalizer moves it onto a row
-    set port_buffer [odb::dbInst_create $block $port_buffer_master "${latch_name}_port_buffer"]
-    $port_buffer setLocation {*}[dft::core_point_near [$scan_out getBBox]]
-    $port_buffer setPlacementStatus PLACED
-    [$port_buffer findITerm X] connect $tail_net
+    # The port gets the latch through an AND with scan_en, at the core edge nearest the port,
+    # so that it is low outside shift. A chain can end on a register without a reset, and its
+    # port would otherwise be unknown after reset. The legalizer moves the gate onto a row.
+    set port_gate [odb::dbInst_create $block $port_gate_master "${latch_name}_port_gate"]
+    $port_gate setLocation {*}[dft::core_point_near [$scan_out getBBox]]
+    $port_gate setPlacementStatus PLACED
+    [$port_gate findITerm X] connect $tail_net
+    [$port_gate findITerm B] connect $scan_en_net
     set tail_net [odb::dbNet_create $block "${latch_name}_q"]
-    [$port_buffer findITerm A] connect $tail_net
+    [$port_gate findITerm A] connect $tail_net
   }
   [$latch findITerm Q] connect $tail_net
 }

@@ -27,8 +27,8 @@ export FLOORPLAN_EAST_TO_SOUTH = 0.8
 export FLOORPLAN_PIN_SPAN = 330
 export POST_FLOORPLAN_TCL = $(CHAN_SCRIPTS)/post_floorplan.tcl
 
-# Scan chains, stitched in placement order
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/dft/stitch.tcl
+# Scan chains, stitched in placement order, then buffers at the SRAM inputs
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/post_global_place.tcl
 
 # Power grid
 export PDN_TCL = $(CHAN_SCRIPTS)/pdn.tcl

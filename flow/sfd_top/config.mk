@@ -34,9 +34,9 @@ export FLOORPLAN_ARM_HEIGHT = 60
 export FLOORPLAN_PARTITION_HALO = 10
 
 # Scan: flops swapped before the grid, chains stitched after global placement, with segment
-# lengths from the partition's chain report
+# lengths from the partition's chain report, then buffers at the SRAM inputs
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dft/scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/dft/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/post_global_place.tcl
 export DFT_PARTITION_CHAINS = $(PROJECT_ROOT)/build/sfd_chan/reports/ihp-sg13g2/sfd_chan/base/scan_chains.json
 
 # Power grid
@@ -57,5 +57,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # ECO stage on extracted parasitics
 export SKIP_INCREMENTAL_REPAIR = 1
 # Antenna repair at global route waits on incremental global routes in the same way (over 20
-# minutes for its first 200 diodes), so the antennas are repaired after detailed routing only
+# minutes for its first 200 diodes). After detailed routing, the flow's antenna repair routes the
+# whole top again (over an hour in run top-route-3, 1,244 violations left after 10 passes). The
+# top's antennas are repaired in the ECO stage instead, whose detailed route takes the timing
+# repairs at the same time.
 export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

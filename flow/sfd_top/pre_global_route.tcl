@@ -56,6 +56,15 @@ global_connect
 # Metal5, so the capacity that the flow holds back on every layer for pin access is given back.
 set_global_routing_layer_adjustment Metal5 0.0
 
+# Lower layers
+# The detailed route of run top-route-3 spent its first passes on Metal2 shorts (68,637
+# violations after the first). Metal2 and Metal3 keep more room for pin access, and the wires
+# that leave them go to Metal4 and TopMetal1.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
 # Overflow allowed in every global route
 # GLOBAL_ROUTE_ARGS reach only the flow's first global route, and each call sets the overflow
 # rule afresh, so the flow's later incremental routes stopped on the same overflow (GRT-0116).
