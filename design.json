@@ -2,6 +2,7 @@
   "top": "sfd_top",
   "files": [
     "rtl/sfd_tables_pkg.sv",
+    "rtl/sfd_check_start.sv",
     "rtl/sfd_sync.sv",
     "rtl/sfd_clkgate.sv",
     "rtl/sfd_sram.sv",

@@ -1,6 +1,7 @@
 {
   "top": "sfd_chan",
   "files": [
+    "rtl/sfd_check_start.sv",
     "rtl/sfd_sync.sv",
     "rtl/sfd_clkgate.sv",
     "rtl/sfd_sram.sv",

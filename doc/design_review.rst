@@ -364,31 +364,39 @@ names the run that showed it.
        0.595 ns. The ECO stage on the sign-off parasitics then met the loads, but
        its slew repair put single-strength repeaters ahead of long wires to SRAM
        inputs, whose load it could not see before the next extraction, and left
-       26 pins over, the worst at 1.80 ns.
+       26 pins over, the worst at 1.80 ns. The cause is the placement: the SRAM
+       interface registers sit near the logic that feeds them, up to 600 um from
+       the macro.
      - medium
-     - Partly fixed. Repair margins of 50% on load and 40% on slew, and the ECO
-       stage (``flow/common/eco.tcl``). Open: repeaters set by wire length took
-       1,843 buffers, and the incremental global route that followed had not
-       ended after 25 minutes, so that run was stopped.
-     - ``signoff run`` electrical check at both levels
+     - Fixed in the flow. After global placement each SRAM input net whose driver
+       stands more than 100 um away gets a buffer beside the macro pins
+       (``flow/common/sram_input_buffers.tcl``), so the long wire ends on a cell
+       input. Repair margins of 50% on load and 40% on slew and the ECO stage
+       stay.
+     - ``signoff run`` electrical check at both levels (runs ``chan-route-3``
+       and ``top-route-4``)
    * - P4
-     - Gate-level runs start from random register states. The datasheet
-       assertion in ``sfd_sram`` keeps a history that has no reset, so in the first
-       macro edges of the power-on reset it compares against a random history
-       and fails every run.
+     - Gate-level runs start from random register states. Before a reset has
+       acted, assertions in ``ifft``, ``norm_coef`` and ``sfd_sram`` and the SRAM
+       model's datasheet check judged that random state, and every run stopped in
+       its first clock edges.
      - medium
-     - Open. The history is to be cleared by ``rst_n``, which changes the
-       synthesized netlists of both levels and so waits for the next run of both.
-     - ``signoff run`` gatesim at both levels
+     - Fixed. The units' assertions start at the second clock edge after one that
+       sees their reset (``sfd_check_start``, which synthesis removes with the
+       assertions), and the SRAM model's check starts when the bench releases its
+       power-on reset.
+     - ``signoff run`` gatesim at both levels, every run from three random
+       starts and from all ones
    * - P5
      - In the four-state run of the top's final netlist, 12 of the 20 ``scan_out``
        bits are unknown after reset: partition chains 0 to 2 end on the port
        registers of the normalizer coefficients, which have no reset.
      - low
-     - Open. Gating each level's ``scan_out`` with ``scan_en`` in the stitch
-       keeps the ports at zero outside shift without a cell more; it waits for
-       the next placement of both levels.
-     - ``scripts/four_state_sim`` on the final netlists (``make top-final-checks``)
+     - Fixed. The stitch drives each level's ``scan_out`` through an AND with
+       ``scan_en`` in place of the port buffer, so the ports are low outside
+       shift.
+     - ``scripts/four_state_sim`` on the final netlists (``make chan-final-checks
+       top-final-checks``)
    * - P6
      - The partition's abstract has no antenna values, so top nets into its
        inputs, or from its outputs to top gates, can break the antenna rule in the
@@ -399,3 +407,26 @@ names the run that showed it.
        until the top's routed GDS is checked.
      - Run ``top-route-3`` places them; the antenna check of the top's routed
        layout has not run yet
+   * - P7
+     - The partition's outline follows its synthesized area. A later synthesis
+       came out one site (0.48 um) narrower, which moves every port on the spine
+       edge by that much against the top that was floorplanned and routed for
+       the earlier outline.
+     - high
+     - Fixed. The partition's core is frozen at 1,215.84 x 1,122.66 um
+       (``FLOORPLAN_CORE_SIZE``), and the floorplan generator stops if that core
+       no longer holds the grown cells.
+     - Run ``chan-route-3``, the partition's LEF against the one the top was
+       built with
+   * - P8
+     - At the top, the flow's one constraint set leaves ``test_mode`` free, so the
+       hold repair after the tree worked on paths from the TAP's test_mode
+       register to the clock gates' test enables (1,338 endpoints), which are
+       constant in every sign-off mode. The legalization after it then found no
+       site for 9 cells at the west end of the arm, where the front-end ports
+       enter in 60 um of height.
+     - medium
+     - Fixed in the flow. Hold is not checked through the test_mode register in
+       the flow's mode, and the legalization after the tree falls back to a wider
+       displacement when the default fails.
+     - Run ``top-route-4``

@@ -29,6 +29,45 @@ proc net_shape {net} {
   return [lsort $pins]
 }
 
+# A buffer for each output port that a logic cell drives, beside the port. The top's own scan
+# outputs were stitched with an AND at the port before they got their buffer (run top-route-4).
+proc buffer_output_ports {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set core [$block getCoreArea]
+  set inset [ord::microns_to_dbu 5]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [string match {sg13g2_buf_*} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $inset), [$core xMax] - $inset)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset), [$core yMax] - $inset)}]
+    set buffer [odb::dbInst_create $block $master "eco_port_buffer_$added"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block "eco_port_net_$added"]
+    foreach iterm [$net getITerms] {
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm X] connect $net
+    incr added
+  }
+  puts "Output port buffers added: $added"
+}
+
 # Repairs on the present parasitics, then the changed nets routed again
 proc eco_round {round} {
   set block [ord::get_db_block]
@@ -41,9 +80,14 @@ proc eco_round {round} {
   }
 
   global_route -start_incremental
+  buffer_output_ports
   repair_design_helper
   repair_timing_helper -setup
   repair_timing_helper -hold
+  # Antennas of the routed wires, where the flow left them to this stage
+  if {[check_antennas]} {
+    repair_antennas
+  }
   detailed_placement
   check_placement -verbose
 
@@ -89,6 +133,9 @@ set ::env(MATCH_CELL_FOOTPRINT) 0
 # extraction drops the router's patches from the database (Metal2 minimum area at sign-off).
 remove_fillers
 source $::env(FASTROUTE_TCL)
+if {[info exists ::env(ECO_ROUTE_SETTINGS)]} {
+  source $::env(ECO_ROUTE_SETTINGS)
+}
 eco_round 1
 
 # Fill and supplies

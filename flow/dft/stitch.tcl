@@ -147,7 +147,8 @@ puts $message
 set scan_en_net [dft::port_load_net $scan_en]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
-set port_gate_master [$db findMaster sg13g2_and2_2]
+set port_gate_master [$db findMaster sg13g2_and2_1]
+set port_buffer_master [$db findMaster sg13g2_buf_4]
 set stream [open $order_output r]
 while {[gets $stream line] >= 0} {
   set fields [split $line]
@@ -208,11 +209,19 @@ while {[gets $stream line] >= 0} {
       $driver disconnect
       odb::dbInst_destroy $driver_inst
     }
-    # The port gets the latch through an AND with scan_en, at the core edge nearest the port,
-    # so that it is low outside shift. A chain can end on a register without a reset, and its
-    # port would otherwise be unknown after reset. The legalizer moves the gate onto a row.
+    # The port gets the latch through an AND with scan_en and a port buffer, at the core edge
+    # nearest the port, so that it is low outside shift. A chain can end on a register without
+    # a reset, and its port would otherwise be unknown after reset. The legalizer moves both
+    # cells onto a row.
+    set location [dft::core_point_near [$scan_out getBBox]]
+    set port_buffer [odb::dbInst_create $block $port_buffer_master "${latch_name}_port_buffer"]
+    $port_buffer setLocation {*}$location
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm X] connect $tail_net
+    set tail_net [odb::dbNet_create $block "${latch_name}_gated"]
+    [$port_buffer findITerm A] connect $tail_net
     set port_gate [odb::dbInst_create $block $port_gate_master "${latch_name}_port_gate"]
-    $port_gate setLocation {*}[dft::core_point_near [$scan_out getBBox]]
+    $port_gate setLocation {*}$location
     $port_gate setPlacementStatus PLACED
     [$port_gate findITerm X] connect $tail_net
     [$port_gate findITerm B] connect $scan_en_net

@@ -115,6 +115,16 @@ def main():
             low = middle
     core_size = core_for(high)
 
+    # A frozen outline: the top is floorplanned around the partition, so a later synthesis of the
+    # partition keeps the core that the top was built for, as long as it still holds the cells
+    frozen = os.environ.get("FLOORPLAN_CORE_SIZE", "")
+    if frozen:
+        width, height = (float(value) for value in frozen.split())
+        if free_area((0.0, 0.0, width, height)) < free_needed:
+            raise fp.FloorplanError(f"the frozen core {width} x {height} um no longer holds the cells")
+        print(f"  core frozen at {width} x {height} um, derived {core_size[2]:.2f} x {core_size[3]:.2f} um")
+        core_size = (0.0, 0.0, width, height)
+
     # Die with a margin for port escape, core corners on the track grid
     margin_x = 10 * site_width
     margin_y = row_height

@@ -25,6 +25,9 @@ export FLOORPLAN_EAST_TO_SOUTH = 0.8
 # hub between the FFT SRAM pairs, whose R90 macros reach 798 um (with halo) into the 1,141 um
 # from the die edge to the partitions' inner edges.
 export FLOORPLAN_PIN_SPAN = 330
+# Outline frozen at the one the top was floorplanned for (run chan-place-1): a later synthesis
+# came out one site narrower (run chan-route-3)
+export FLOORPLAN_CORE_SIZE = 1215.84 1122.66
 export POST_FLOORPLAN_TCL = $(CHAN_SCRIPTS)/post_floorplan.tcl
 
 # Scan chains, stitched in placement order, then buffers at the SRAM inputs

@@ -49,6 +49,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/common/post_cts.tcl
 # Routing
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_global_route.tcl
+export ECO_ROUTE_SETTINGS = $(TOP_SCRIPTS)/global_route_settings.tcl
 # Global route ends with 85 tracks over on Metal5 above the east FFT SRAMs, in cells of one or
 # two tracks, which are left to the detailed router (run top-route-3)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -50,30 +50,5 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Metal5 capacity
-# Over the FFT SRAMs only Metal5 runs east to west, between the supply vias of their grid, and
-# the first global routes overflowed there (runs top-route-1 and top-route-2). No pin is on
-# Metal5, so the capacity that the flow holds back on every layer for pin access is given back.
-set_global_routing_layer_adjustment Metal5 0.0
-
-# Lower layers
-# The detailed route of run top-route-3 spent its first passes on Metal2 shorts (68,637
-# violations after the first). Metal2 and Metal3 keep more room for pin access, and the wires
-# that leave them go to Metal4 and TopMetal1.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
-
-# Overflow allowed in every global route
-# GLOBAL_ROUTE_ARGS reach only the flow's first global route, and each call sets the overflow
-# rule afresh, so the flow's later incremental routes stopped on the same overflow (GRT-0116).
-if {[info commands ::flow_global_route] eq ""} {
-  rename ::global_route ::flow_global_route
-  proc ::global_route {args} {
-    if {"-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    ::flow_global_route {*}$args
-  }
-}
+# Layer capacities and the overflow rule, shared with the ECO stage
+source [file join [file dirname [info script]] global_route_settings.tcl]

@@ -1,0 +1,26 @@
+# Global-route settings of the top, for the flow's route and the ECO stage
+
+# Metal5 capacity
+# Over the FFT SRAMs only Metal5 runs east to west, between the supply vias of their grid, and
+# the first global routes overflowed there (runs top-route-1 and top-route-2). No pin is on
+# Metal5, so the capacity that the flow holds back on every layer for pin access is given back.
+set_global_routing_layer_adjustment Metal5 0.0
+
+# Lower layers
+# Metal2 and Metal3 keep the common adjustments of 0.2. With 0.65 and 0.5, which served other
+# designs, the route still overflowed by 4,254 tracks in 1,742 cells after 25 iterations,
+# around the front-end ports at the west end of the arm and in the FFT butterfly (run
+# top-route-4), against 85 in 83 cells with 0.2 (run top-route-3).
+
+# Overflow allowed in every global route
+# GLOBAL_ROUTE_ARGS reach only the flow's first global route, and each call sets the overflow
+# rule afresh, so the flow's later incremental routes stopped on the same overflow (GRT-0116).
+if {[info commands ::flow_global_route] eq ""} {
+  rename ::global_route ::flow_global_route
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::flow_global_route {*}$args
+  }
+}
