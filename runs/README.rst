@@ -21,6 +21,9 @@ chan-route-2        sfd_chan    ECO, sign-off    +0.013    0       +0.031       
                                                                                                       72.4% of free core
 top-route-3         sfd_top     detailed route   --        --      -0.835 (tree)   85        0       3,527 x 2,351 um
                                 (not ended)                                                  (DRT)
+chan-route-3        sfd_chan    ECO, sign-off    +0.051    0       +0.032          0         0       28,583 cells,
+                                PASS                                                                 1,225 x 1,130 um
+top-route-4         sfd_top     detailed route   -1.08     --      -0.44 (GRT)     262       --      3,527 x 2,351 um
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -32,5 +35,6 @@ antenna repair's second route, which had not ended. The sign-off command's main 
 of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,
-``top-route-1.rst``, ``top-route-2.rst``, ``chan-route-2.rst``, ``top-route-3.rst``. Pictures of each level
+``top-route-1.rst``, ``top-route-2.rst``, ``chan-route-2.rst``, ``top-route-3.rst``,
+``chan-route-3.rst``, ``top-route-4.rst``. Pictures of each level
 are in ``pictures/``.

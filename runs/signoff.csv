@@ -5,16 +5,16 @@ sfd_chan,bench_profile_cycles,2236
 sfd_chan,bench_sweep_cycles,196666
 sfd_chan,bench_sweep_from_ns,1.64907e+06
 sfd_chan,bench_sweep_to_ns,1.81573e+06
-sfd_chan,cell_area_um2,387158
+sfd_chan,cell_area_um2,386269
 sfd_chan,core_area_um2,1.36497e+06
 sfd_chan,die_area_um2,1.38502e+06
 sfd_chan,excepted_endpoints,828
 sfd_chan,exceptions,8
-sfd_chan,hold_slack_ns,0.031317
+sfd_chan,hold_slack_ns,0.032098
 sfd_chan,max_delays_ns,48.333
 sfd_chan,period_ns,8.333
-sfd_chan,power_mw,100.069
-sfd_chan,setup_slack_ns,0.012716
-sfd_chan,synth_cells,23667
-sfd_chan,timed_endpoints,20190
-sfd_chan,wire_length_um,1.70252e+06
+sfd_chan,power_mw,98.9851
+sfd_chan,setup_slack_ns,0.051336
+sfd_chan,synth_cells,23478
+sfd_chan,timed_endpoints,20178
+sfd_chan,wire_length_um,1.68693e+06

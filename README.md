@@ -11,45 +11,42 @@ BIST.
 
 ![sfd_chan, routed](runs/pictures/sfd_chan_routed_small.png)
 
-The routed partition, with its four SRAMs along the outer edge (run `chan-route-2`).
+The routed partition, with its four SRAMs along the outer edge (run `chan-route-3`).
 
 ## Status
 
-The block is **not signed off**. Both levels are synthesized and placed at full
-size. The partition is routed, repaired by its ECO stage on sign-off parasitics, and
-judged by a full `signoff run`, whose verdict is SIGNOFF OPEN: 26 checks pass,
-among them setup and hold in all four modes at every corner, routing, DRC, LVS,
-antenna, grid, power and drop, and two misses stand in the pending list, the slew at
-26 SRAM input pins and the gate-level runs (run `chan-route-2`).
-The top has its clock tree and global route, and its detailed route ended with no
-violation after 24 passes; the antenna repair's second route (741 diodes for 481
-antenna violations) had not ended when this commit was made (run `top-route-3`), so
-the top has no routed database, GDS, full sign-off run, flat timing or final-netlist
-checks yet. RTL freeze is not declared: the gate-level runs need an RTL change to an
-assertion (finding P4), and the top's `scan_out` ports need gating (finding P5).
+The block is **not signed off**. The partition is: its ECO variant passes the full
+`signoff run signoff/sfd_chan.toml` with SIGNOFF PASS, 28 checks in every mode and
+corner, among them setup, hold, slew, load, routing, DRC, LVS, antenna, power,
+drop, coverage, mutants and every gate-level run, and the project's scan shift,
+chain and four-state checks pass on its final layout (run `chan-route-3`, commit of
+this README). The top is in its detailed route (run `top-route-4`), so it has no
+routed database, GDS, full sign-off run, flat timing or final-netlist checks in this
+commit. RTL freeze is not declared until the top's final netlist has passed its
+gate-level runs.
 
 Open items stand in `signoff/pending` with their causes, and the review table
-(`doc/design_review.rst`) lists the findings of this pass as P1 to P6. Figures below
-come from the runs named in the table, recorded in `runs/`, on the commit that carries
-this README; the sign-off command's main figures are in `runs/signoff.csv`.
+(`doc/design_review.rst`) lists the findings of the routing passes as P1 to P8.
+Figures below come from the runs named in the table, recorded in `runs/`; the sign-off
+command's main figures are in `runs/signoff.csv`.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.013 ns in `func` and `mbist`, +15.6 ns in `scan_shift` (sign-off, extracted); top: -0.49 ns after the clock tree at `s_axil_arready` (flow, estimated), not routed | chan-route-2, top-route-2 |
-| Hold at slow and fast | partition +0.031 ns worst (fast), every mode; top not routed | chan-route-2 |
-| SRAM hold with early macro clocks (finding R9) | partition SRAMs clocked 0.60 ns before the registers' mean, hold met | chan-route-2 |
-| Slew, load and fanout within Liberty's limits | partition: loads and fanout met, 26 SRAM input pins over their slew limit (worst 1.80 ns against 0.595 ns) | chan-route-2 |
+| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.051 ns in `func` and `mbist`, +15.2 ns in `scan_shift` (sign-off, extracted); top: -1.08 ns into `u_fe_io` from its ports after global route (flow, placement parasitics), not signed off | chan-route-3, top-route-4 |
+| Hold at slow and fast | partition +0.032 ns worst (fast), every mode; top -0.44 ns on window-table shift paths after global route (flow) | chan-route-3, top-route-4 |
+| SRAM hold with early macro clocks (finding R9) | partition SRAM inputs met, worst +0.032 ns (fast) | chan-route-3 |
+| Slew, load and fanout within Liberty's limits | partition: every pin within its limits, the SRAM inputs included; top not measured | chan-route-3 |
 | One profile per 3,000 cycles | 2,236 cycles | bench `+test=workload` |
 | One 64-pair sweep per 197,000 cycles | 196,666 cycles | bench `+test=workload` |
 | Utilization 54% in partitions and top region | partition 50.6% after placement; top region 53.8% at placement | chan-route-2, top-place-1 |
 | Plain channels at most 40 um | widest 15.4 um | top-place-1 |
-| Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 100.1 mW, 0.087%; full-rate sweep 30.5 mW, 0.077%; top not measured | chan-route-2 |
-| 20 scan chains within 5% of the longest | partition 4 chains of 519 and 520 flops, flushed on the final netlist; top 20 chains of 750 and 751 at placement | chan-route-2, top-place-1 |
-| Scan nets under 5% of signal wirelength | partition 1.77% routed; top 4.65% estimated at placement | chan-route-2, top-place-1 |
-| Lockup latch at every chain crossing, no shift hold violation | partition: latch before every `scan_out`, shift hold +0.031 ns; top: 16 crossings each behind a latch at placement, shift hold not routed | chan-route-2, top-place-1 |
-| No control output unknown after reset (four-state) | partition final netlist passes; top placed netlist fails on 12 `scan_out` bits (finding P5) | chan-route-2 |
-| March C- BIST on all 20 SRAMs through the TAP | passes in RTL simulation, planted faults found on exactly the faulty macros, and on the partition's final netlist in the power run; not yet on the top's final netlist | bench `+test=bist`, chan-route-2 |
-| About 77,000 cells (15,000 a partition, 17,000 top) | 22,032 logic cells a partition (23,667 with buffers and ties, 28,504 placed), 61,502 of the top's own, about 150,000 in all | chan-route-2, synth-1 |
+| Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087% (run `chan-route-3`); full-rate sweep 30.5 mW, 0.077% (run `chan-route-2`); top not measured | chan-route-3, chan-route-2 |
+| 20 scan chains within 5% of the longest | partition 4 chains of 519 and 520 flops, flushed on the final netlist; top 20 chains of 750 and 751 at placement | chan-route-3, top-route-4 |
+| Scan nets under 5% of signal wirelength | partition 1.83% routed; top 4.65% estimated at placement | chan-route-3, top-place-1 |
+| Lockup latch at every chain crossing, no shift hold violation | partition: latch before every `scan_out`, shift hold +0.032 ns; top: 16 crossings each behind a latch at placement, shift hold -0.44 ns after global route (flow) | chan-route-3, top-route-4 |
+| No control output unknown after reset (four-state) | partition final netlist passes, with `scan_out` gated by `scan_en`; top not routed | chan-route-3 |
+| March C- BIST on all 20 SRAMs through the TAP | passes in RTL simulation, planted faults found on exactly the faulty macros, and on the partition's synthesized and final netlists in every gate-level run; not yet on the top's final netlist | bench `+test=bist`, chan-route-3 |
+| About 77,000 cells (15,000 a partition, 17,000 top) | 21,866 logic cells a partition (23,478 with buffers and ties, 28,583 placed), 61,502 of the top's own, about 150,000 in all | chan-route-3, synth-1 |
 
 ## Verification
 
@@ -59,12 +56,14 @@ every profile bin by bin against the bit-exact Python model (`model/`). Its six 
 of simulation and test the partitions where they stand. A model of the SRAM macro of
 our own (`tb/models/sram_fault_model.sv`) lets the BIST run plant faults. The sign-off
 command's coverage check, in CI, reads 100% of the lines and 99.5% of the branches of the RTL as the top bench sees it, and 100% of both at the partition level (CI run on commit 8b8609b). With its
-mutants the partition level catches 28 of 30 and 18 of 20 in control logic, and the
-top 26 of 30 and 18 of 20. Fourteen unit benches cover the units, the FFT at 2, 3 and 4
+mutants the top level catches 26 of 30 and 18 of 20 in control logic (CI run on commit 8b8609b). Fourteen unit benches cover the units, the FFT at 2, 3 and 4
 multipliers among them.
 
-The gate-level runs of the sign-off command fail at an RTL assertion from their random
-start states (finding P4), so no bench run has yet passed on a final netlist.
+Every gate-level run of the sign-off command passes on the partition's synthesized and
+final netlists, from three random starts and from all ones (run `chan-route-3`). The
+partition's mutants are caught 27 of 30 and 18 of 20 in control logic; the three
+survivors all sit in `sfd_sram`'s macro clock during a reset and its `A_BIST_EN`
+hand-over, which no bench run observes yet, and have no better test so far.
 
 ## Project checks
 
