@@ -15,6 +15,7 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   -j "$JOBS" --Mdir "$WORK/obj" --top-module ifft_tb -o ifft_tb \
   +define+FUNCTIONAL \
   rtl/sfd_tables_pkg.sv \
+  rtl/sfd_check_start.sv \
   rtl/ifft_compressor.sv \
   rtl/ifft_multiplier.sv \
   rtl/ifft_product_sum.sv \

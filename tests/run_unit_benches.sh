@@ -9,7 +9,7 @@ JOBS=${JOBS:-3}
 SRAM_MODELS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_FILES="$SRAM_MODELS/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM_MODELS/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 GATE_MODEL=tb/models/sg13g2_slgcp_1.v
-PARTITION="rtl/sfd_sync.sv rtl/sfd_clkgate.sv rtl/sfd_sram.sv rtl/mbist_march.sv rtl/demod_lane.sv
+PARTITION="rtl/sfd_check_start.sv rtl/sfd_sync.sv rtl/sfd_clkgate.sv rtl/sfd_sram.sv rtl/mbist_march.sv rtl/demod_lane.sv
   rtl/normalizer.sv rtl/bank_writer.sv rtl/drain.sv rtl/sfd_chan.sv"
 RESETS="rtl/clk_rst.sv rtl/sfd_sync.sv rtl/sfd_clkgate.sv"
 
@@ -66,22 +66,22 @@ bench() {
 }
 
 # Partition
-bench sfd_sram_tb - $SRAM_FILES $GATE_MODEL rtl/sfd_sync.sv rtl/sfd_clkgate.sv rtl/sfd_sram.sv \
+bench sfd_sram_tb - $SRAM_FILES $GATE_MODEL rtl/sfd_check_start.sv rtl/sfd_sync.sv rtl/sfd_clkgate.sv rtl/sfd_sram.sv \
   rtl/mbist_march.sv tb/unit/sfd_sram_tb.sv
 bench demod_lane_tb - rtl/demod_lane.sv tb/unit/demod_lane_tb.sv
-bench normalizer_tb - rtl/normalizer.sv tb/unit/normalizer_tb.sv
+bench normalizer_tb - rtl/sfd_check_start.sv rtl/normalizer.sv tb/unit/normalizer_tb.sv
 bench sfd_chan_tb - $SRAM_FILES $GATE_MODEL $PARTITION tb/unit/sfd_chan_tb.sv
 
 # Top units; ifft_tb has its own runner, tests/run_ifft_tb.sh
 bench axis_out_tb - rtl/axis_out.sv tb/unit/axis_out_tb.sv
 bench clk_rst_tb - $GATE_MODEL $RESETS tb/unit/clk_rst_tb.sv
 bench fetch_tb - rtl/fetch.sv tb/unit/fetch_tb.sv
-bench mbist_ctl_tb - $SRAM_FILES $GATE_MODEL $RESETS rtl/sfd_sram.sv rtl/mbist_march.sv rtl/mbist_ctl.sv \
+bench mbist_ctl_tb - $SRAM_FILES $GATE_MODEL $RESETS rtl/sfd_check_start.sv rtl/sfd_sram.sv rtl/mbist_march.sv rtl/mbist_ctl.sv \
   tb/unit/mbist_ctl_tb.sv
 references=$(printf '+reference=%s ' tests/cases/*.reference.hex)
-bench norm_coef_tb "- $references" rtl/norm_coef.sv tb/unit/norm_coef_tb.sv
+bench norm_coef_tb "- $references" rtl/sfd_check_start.sv rtl/norm_coef.sv tb/unit/norm_coef_tb.sv
 bench regs_tb - $GATE_MODEL $RESETS rtl/regs.sv tb/unit/regs_tb.sv
-bench seq_tb - rtl/sfd_tables_pkg.sv rtl/fe_io.sv rtl/seq.sv rtl/nco.sv rtl/hub.sv tb/unit/seq_tb.sv
+bench seq_tb - rtl/sfd_tables_pkg.sv rtl/sfd_check_start.sv rtl/fe_io.sv rtl/seq.sv rtl/nco.sv rtl/hub.sv tb/unit/seq_tb.sv
 bench tap_tb - $GATE_MODEL $RESETS rtl/tap.sv tb/unit/tap_tb.sv
 
 # The whole top at two FFT multipliers
