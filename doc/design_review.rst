@@ -403,10 +403,12 @@ names the run that showed it.
        GDS while the router's check passes.
      - medium
      - An antenna diode stands beside each partition input and each gate that a
-       partition drives (``flow/sfd_top/pre_global_route.tcl``), 941 in all. Open
-       until the top's routed GDS is checked.
-     - Run ``top-route-3`` places them; the antenna check of the top's routed
-       layout has not run yet
+       partition drives (``flow/sfd_top/pre_global_route.tcl``), 941 in all. Open:
+       the sign-off command does not check the partition's inputs, for want of
+       antenna values in its LEF, and a stricter copy of the kit's antenna deck
+       has not been run on the top's GDS.
+     - Runs ``top-route-3`` and ``top-route-4`` place them; the top's routed
+       layout has 507 other antenna misses, left to its ECO stage
    * - P7
      - The partition's outline follows its synthesized area. A later synthesis
        came out one site (0.48 um) narrower, which moves every port on the spine

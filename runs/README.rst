@@ -23,7 +23,8 @@ top-route-3         sfd_top     detailed route   --        --      -0.835 (tree)
                                 (not ended)                                                  (DRT)
 chan-route-3        sfd_chan    ECO, sign-off    +0.051    0       +0.032          0         0       28,583 cells,
                                 PASS                                                                 1,225 x 1,130 um
-top-route-4         sfd_top     detailed route   -1.08     --      -0.44 (GRT)     262       --      3,527 x 2,351 um
+top-route-4         sfd_top     routed, GDS,     -4.78     -195.1  -1.10           262       2       3,527 x 2,351 um
+                                sign-off
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -31,8 +32,10 @@ report the sign-off command on extracted parasitics, chan-route-2 its full run. 
 top's global routes report the flow's figures: hold after the clock tree before its
 repair, setup after it, and overflow in tracks; top-route-3's DRC column counts the
 detailed router's violations at the end of its first route (24 passes), before the
-antenna repair's second route, which had not ended. The sign-off command's main figures
-of each level's last full run are in ``signoff.csv``.
+antenna repair's second route, which had not ended. top-route-4 reports the sign-off
+command on the routed top before any repair on routed parasitics, its DRC column the
+router's violations at its last pass. The sign-off command's main figures of each
+level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,
 ``top-route-1.rst``, ``top-route-2.rst``, ``chan-route-2.rst``, ``top-route-3.rst``,

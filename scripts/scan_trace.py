@@ -326,11 +326,13 @@ def through_port_gate(iterm):
     inst = iterm.getInst()
     if not PORT_GATE.match(master_name(inst)) or iterm.getMTerm().getName() != "A":
         return None
+    # Keyed by the design's name: a top check reads the partition's database too, and block
+    # ids repeat between databases
     block = inst.getBlock()
-    if block.getId() not in _enable_net_ids:
-        _enable_net_ids[block.getId()] = {net.getId() for net in scan_enable_nets(block)}
+    if block.getName() not in _enable_net_ids:
+        _enable_net_ids[block.getName()] = {net.getId() for net in scan_enable_nets(block)}
     enable = inst.findITerm("B").getNet()
-    if enable is None or enable.getId() not in _enable_net_ids[block.getId()]:
+    if enable is None or enable.getId() not in _enable_net_ids[block.getName()]:
         return None
     return inst.findITerm("X").getNet(), False
 

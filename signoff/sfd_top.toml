@@ -55,6 +55,27 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches behind each chain's last flop at a scan output or a move to another clock tree, transparent while the clock is low"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR, and both have a low bit of 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, so the byte offset is not decoded"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chan*.bist_done", "u_chan*.bist_fail", "u_mbist_ctl.g_march[*].u_march.done", "u_mbist_ctl.g_march[*].u_march.fail", "u_mbist_ctl.request", "u_mbist_ctl.request_seen"]
+reason = "BIST status into the TAP's tck domain, and the launch request into clk with its acknowledge back, each through a two-stage sfd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctl.request_mask"]
+to = ["u_mbist_ctl.engine_start"]
+reason = "the launch mask is held in the tck domain while the request crosses, and is taken into clk only on the edge of the synchronized request"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n", "trst_n"]

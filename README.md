@@ -9,9 +9,10 @@ inverse FFT and streamed on AXI4-Stream. The block is four hardened channel
 partitions (`sfd_chan`) around a spine (`sfd_top`) with 20 SRAMs, scan and memory
 BIST.
 
-![sfd_chan, routed](runs/pictures/sfd_chan_routed_small.png)
+![sfd_top, routed](runs/pictures/sfd_top_routed_small.png)
 
-The routed partition, with its four SRAMs along the outer edge (run `chan-route-3`).
+The routed top with its four partitions, two on each side of the spine, and the
+four FFT SRAMs in the spine (run `top-route-4`).
 
 ## Status
 
@@ -19,34 +20,41 @@ The block is **not signed off**. The partition is: its ECO variant passes the fu
 `signoff run signoff/sfd_chan.toml` with SIGNOFF PASS, 28 checks in every mode and
 corner, among them setup, hold, slew, load, routing, DRC, LVS, antenna, power,
 drop, coverage, mutants and every gate-level run, and the project's scan shift,
-chain and four-state checks pass on its final layout (run `chan-route-3`, commit of
-this README). The top is in its detailed route (run `top-route-4`), so it has no
-routed database, GDS, full sign-off run, flat timing or final-netlist checks in this
-commit. RTL freeze is not declared until the top's final netlist has passed its
-gate-level runs.
+chain and four-state checks pass on its final layout (run `chan-route-3`).
+
+The top is routed to GDS and judged by a full `signoff run signoff/sfd_top.toml`
+on its routed database (run `top-route-4`). Its gate-level runs pass on the
+synthesized and final netlists, BIST of all 20 SRAMs through the TAP among them, and
+so do its bench, coverage, mutants and constraint checks, and the project's scan
+shift, chain and four-state checks. It misses timing, slew and load, clock port
+skew, antenna, static drop and two router shorts, each listed with its figure in
+`signoff/pending`. Most come from one gap: the top's repair on routed parasitics
+belongs to its ECO stage, which stopped both times in legalization before routing,
+so the top has no ECO variant yet. RTL freeze is declared with this commit: no run
+of this pass calls for a further RTL change.
 
 Open items stand in `signoff/pending` with their causes, and the review table
 (`doc/design_review.rst`) lists the findings of the routing passes as P1 to P8.
-Figures below come from the runs named in the table, recorded in `runs/`; the sign-off
-command's main figures are in `runs/signoff.csv`.
+Figures below come from the runs named in the table, recorded in `runs/`, on this
+commit; the sign-off command's main figures are in `runs/signoff.csv`.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.051 ns in `func` and `mbist`, +15.2 ns in `scan_shift` (sign-off, extracted); top: -1.08 ns into `u_fe_io` from its ports after global route (flow, placement parasitics), not signed off | chan-route-3, top-route-4 |
-| Hold at slow and fast | partition +0.032 ns worst (fast), every mode; top -0.44 ns on window-table shift paths after global route (flow) | chan-route-3, top-route-4 |
+| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.051 ns in `func` and `mbist`, +15.2 ns in `scan_shift`; top: setup -4.78 ns at slow in the FFT butterfly, 186 endpoints, before any repair on routed parasitics (sign-off, extracted) | chan-route-3, top-route-4 |
+| Hold at slow and fast | partition +0.032 ns worst (fast), every mode; top -1.10 ns from the front-end ports into `u_fe_io`, 151 endpoints at fast | chan-route-3, top-route-4 |
 | SRAM hold with early macro clocks (finding R9) | partition SRAM inputs met, worst +0.032 ns (fast) | chan-route-3 |
-| Slew, load and fanout within Liberty's limits | partition: every pin within its limits, the SRAM inputs included; top not measured | chan-route-3 |
+| Slew, load and fanout within Liberty's limits | partition: every pin within its limits; top: 606 pins over their slew limit and 118 over their load limit, no repair on routed parasitics yet | chan-route-3, top-route-4 |
 | One profile per 3,000 cycles | 2,236 cycles | bench `+test=workload` |
 | One 64-pair sweep per 197,000 cycles | 196,666 cycles | bench `+test=workload` |
-| Utilization 54% in partitions and top region | partition 50.6% after placement; top region 53.8% at placement | chan-route-2, top-place-1 |
-| Plain channels at most 40 um | widest 15.4 um | top-place-1 |
-| Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087% (run `chan-route-3`); full-rate sweep 30.5 mW, 0.077% (run `chan-route-2`); top not measured | chan-route-3, chan-route-2 |
-| 20 scan chains within 5% of the longest | partition 4 chains of 519 and 520 flops, flushed on the final netlist; top 20 chains of 750 and 751 at placement | chan-route-3, top-route-4 |
-| Scan nets under 5% of signal wirelength | partition 1.83% routed; top 4.65% estimated at placement | chan-route-3, top-place-1 |
-| Lockup latch at every chain crossing, no shift hold violation | partition: latch before every `scan_out`, shift hold +0.032 ns; top: 16 crossings each behind a latch at placement, shift hold -0.44 ns after global route (flow) | chan-route-3, top-route-4 |
-| No control output unknown after reset (four-state) | partition final netlist passes, with `scan_out` gated by `scan_en`; top not routed | chan-route-3 |
-| March C- BIST on all 20 SRAMs through the TAP | passes in RTL simulation, planted faults found on exactly the faulty macros, and on the partition's synthesized and final netlists in every gate-level run; not yet on the top's final netlist | bench `+test=bist`, chan-route-3 |
-| About 77,000 cells (15,000 a partition, 17,000 top) | 21,866 logic cells a partition (23,478 with buffers and ties, 28,583 placed), 61,502 of the top's own, about 150,000 in all | chan-route-3, synth-1 |
+| Utilization 54% in partitions and top region | partition 55.1% routed (50.6% at placement); top region 60.8% routed, over the check's band of 50 to 58% (53.8% at placement) | chan-route-3, top-route-4 |
+| Plain channels at most 40 um | widest 15.4 um, routed | top-route-4 |
+| Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087% (run `chan-route-3`); full-rate sweep 30.5 mW, 0.077% (run `chan-route-2`); top: 5.25% under BIST, 5.30% under the full-rate sweep (527.6 mW, with each partition at its own BIST power) | chan-route-3, chan-route-2, top-route-4 |
+| 20 scan chains within 5% of the longest | partition 4 chains of 519 and 520 flops; top 20 chains of 750 and 751, balance 99.9%, all flushed on the final netlists | chan-route-3, top-route-4 |
+| Scan nets under 5% of signal wirelength | partition 1.83%, top 3.94%, routed | chan-route-3, top-route-4 |
+| Lockup latch at every chain crossing, no shift hold violation | partition: latch before every `scan_out`, shift hold +0.032 ns; top: a latch at each of the 16 crossings and before every `scan_out`, shift hold -1.07 ns at slow on the front-end inputs and -0.79 ns on shift paths into the FFT SRAM registers | chan-route-3, top-route-4 |
+| No control output unknown after reset (four-state) | both levels' final netlists pass, `scan_out` gated by `scan_en` | chan-route-3, top-route-4 |
+| March C- BIST on all 20 SRAMs through the TAP | passes in RTL simulation and in every gate-level run on both levels' synthesized and final netlists, planted faults found on exactly the faulty macros | bench `+test=bist`, chan-route-3, top-route-4 |
+| About 77,000 cells (15,000 a partition, 17,000 top) | 21,866 logic cells a partition (23,478 with buffers and ties, 28,583 placed), 61,441 of the top's own, about 149,000 in all | chan-route-3, top-route-4 |
 
 ## Verification
 
@@ -56,14 +64,16 @@ every profile bin by bin against the bit-exact Python model (`model/`). Its six 
 of simulation and test the partitions where they stand. A model of the SRAM macro of
 our own (`tb/models/sram_fault_model.sv`) lets the BIST run plant faults. The sign-off
 command's coverage check, in CI, reads 100% of the lines and 99.5% of the branches of the RTL as the top bench sees it, and 100% of both at the partition level (CI run on commit 8b8609b). With its
-mutants the top level catches 26 of 30 and 18 of 20 in control logic (CI run on commit 8b8609b). Fourteen unit benches cover the units, the FFT at 2, 3 and 4
+mutants the top level catches 28 of 30 and 18 of 20 in control logic (run `top-route-4`). Four survivors have no better test yet: a Booth digit compare in `ifft_multiplier` stuck at 0, `dwell_last_q` of one partition stuck at 1, `push_valid_line` of `ifft_control` without its reset, and one bit of a March engine's settle counter stuck at 1. Fourteen unit benches cover the units, the FFT at 2, 3 and 4
 multipliers among them.
 
-Every gate-level run of the sign-off command passes on the partition's synthesized and
-final netlists, from three random starts and from all ones (run `chan-route-3`). The
-partition's mutants are caught 27 of 30 and 18 of 20 in control logic; the three
-survivors all sit in `sfd_sram`'s macro clock during a reset and its `A_BIST_EN`
-hand-over, which no bench run observes yet, and have no better test so far.
+Every gate-level run of the sign-off command passes on both levels' synthesized and
+final netlists, from three random starts and from all ones (runs `chan-route-3` and
+`top-route-4`). The BIST run also checks, through the SRAM model, that every macro
+takes its March C- through its BIST port, that a core reset in the middle of BIST
+leaves `A_BIST_EN` low at every macro, and that idle macros get no clock edge; with
+those checks the partition's mutants are caught 30 of 30 (`signoff run --only
+mutants` after run `chan-route-3`).
 
 ## Project checks
 
