@@ -18,3 +18,22 @@ sfd_chan,setup_slack_ns,0.051336
 sfd_chan,synth_cells,23478
 sfd_chan,timed_endpoints,20178
 sfd_chan,wire_length_um,1.68693e+06
+sfd_top,bench_bist_from_ns,35707
+sfd_top,bench_bist_to_ns,74963
+sfd_top,bench_profile_cycles,2236
+sfd_top,bench_sweep_cycles,196666
+sfd_top,bench_sweep_from_ns,1.64907e+06
+sfd_top,bench_sweep_to_ns,1.81573e+06
+sfd_top,cell_area_um2,1.17793e+06
+sfd_top,core_area_um2,8.24347e+06
+sfd_top,die_area_um2,8.29264e+06
+sfd_top,excepted_endpoints,15012
+sfd_top,exceptions,12
+sfd_top,hold_slack_ns,-1.09709
+sfd_top,max_delays_ns,8.333
+sfd_top,period_ns,8.333
+sfd_top,power_mw,530.476
+sfd_top,setup_slack_ns,-4.78241
+sfd_top,synth_cells,65648
+sfd_top,timed_endpoints,74018
+sfd_top,wire_length_um,5.87687e+06

@@ -121,6 +121,17 @@ surviving mutants at this level have no better test yet: a Booth digit compare i
 ``push_valid_line`` of ``ifft_control`` without its reset, and one bit of a March
 engine's settle counter stuck at 1.
 
+The rtl check's twiddle registers come from synthesis, which moved the cosine index
+register behind the quarter-wave table: the final netlist holds the table's output
+where the RTL holds the index. Listing those registers under ``[[retimed]]``
+(``--only rtl``, after the full runs) left the result as it was, so the item stays
+open with its cause not shown.
+
+With the rows in ``signoff/pending`` and the new entries of ``sfd_top.toml`` in place
+the run was made once more (``--record``, 12 jobs, 38 minutes)::
+
+    SIGNOFF OPEN sfd_top (not signed off): 19 passed; open: size, equiv, rtl, macros, routing, antenna, ir, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
 Most of these misses have one cause: the flow leaves the top's repair on routed parasitics
 to its ECO stage. That stage ran twice and stopped both times in legalization,
 before any routing, on two antenna diodes that found no site (DPL-0036), so the top

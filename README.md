@@ -23,15 +23,18 @@ drop, coverage, mutants and every gate-level run, and the project's scan shift,
 chain and four-state checks pass on its final layout (run `chan-route-3`).
 
 The top is routed to GDS and judged by a full `signoff run signoff/sfd_top.toml`
-on its routed database (run `top-route-4`). Its gate-level runs pass on the
+on its routed database, whose verdict is SIGNOFF OPEN: 19 checks pass and 11 are open
+(run `top-route-4`). Its gate-level runs pass on the
 synthesized and final netlists, BIST of all 20 SRAMs through the TAP among them, and
 so do its bench, coverage, mutants and constraint checks, and the project's scan
 shift, chain and four-state checks. It misses timing, slew and load, clock port
-skew, antenna, static drop and two router shorts, each listed with its figure in
-`signoff/pending`. Most come from one gap: the top's repair on routed parasitics
+skew, antenna, static drop, two router shorts, a partition LEF older than the final
+one, parts of the equivalence checks and its planned size, each listed with its
+figure in `signoff/pending`. Most come from one gap: the top's repair on routed parasitics
 belongs to its ECO stage, which stopped both times in legalization before routing,
 so the top has no ECO variant yet. RTL freeze is declared with this commit: no run
-of this pass calls for a further RTL change.
+of this pass calls for a further RTL change, with the rtl check's 16 twiddle
+registers still to be explained.
 
 Open items stand in `signoff/pending` with their causes, and the review table
 (`doc/design_review.rst`) lists the findings of the routing passes as P1 to P8.
