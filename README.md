@@ -131,5 +131,8 @@ placement with its placed-design checks and floorplan check, and `signoff run
 first, its ECO stage and timing views, then the top), runs `signoff run` on both and
 then the project checks above. It has not yet run end to end from a clean
 checkout: the runs of this pass were made stage by stage with the same targets,
-several of them more than once, as `runs/` records. `build/` holds every output and
+several of them more than once, as `runs/` records. As the flow stands it stops at
+the top's ECO stage, whose legalization finds no site for two antenna diodes (run
+`top-route-4`); the top's sign-off of this pass judged the routed database before
+that stage (`-D variant=base`). `build/` holds every output and
 starts empty.
