@@ -135,7 +135,11 @@ the run was made once more (``--record``, 12 jobs, 38 minutes)::
 Most of these misses have one cause: the flow leaves the top's repair on routed parasitics
 to its ECO stage. That stage ran twice and stopped both times in legalization,
 before any routing, on two antenna diodes that found no site (DPL-0036), so the top
-has no ECO variant yet.
+has no ECO variant yet. A scratch session on the routed top that ran only
+``repair_antennas`` stopped the same way, inside the command's own legalization of
+its diodes (3 without a site there), so the cause lies with where the antenna
+repair puts those diodes, not with the ECO's timing repairs. Where they land was not
+found before this record was written.
 
 Project checks
 --------------
