@@ -45,10 +45,10 @@ name = "mbist"
 sdc = ["constraints/sfd_top/sfd_top.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_chan*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains, segments and lockup latches are stitched after global placement"
+reason = "scan chains, segments and lockup latches are stitched after global placement, and each partition's scan inputs move from the top's ports to the ends of the top's segments"
 
 [[allow]]
 what = "latch"
@@ -66,8 +66,8 @@ names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awa
 reason = "every register is a 32-bit word at a word-aligned address, so the byte offset is not decoded"
 
 [[retimed]]
-registers = ["u_ifft.u_twiddle.cosine_index", "u_ifft.u_twiddle.negative_cosine", "u_ifft.twiddle_real"]
-reason = "synthesis moves the cosine index register behind the quarter-wave table, so the final netlist holds the table's output (cosine_value) where the RTL holds the index, and forms twiddle_real from it"
+registers = ["u_ifft.u_twiddle.cosine_index"]
+reason = "synthesis merges the cosine index register into the quarter-wave table's read port, so the final netlist holds the table's output (cosine_value) where the RTL holds the index"
 
 [[crossing]]
 scheme = "synchroniser"
