@@ -41,6 +41,8 @@ chan-final-checks:
 		--db $(CHAN_FINAL)/6_final.odb --report $(CHAN_CHAINS) --chains 4 --routed)
 	@$(call final_check,four_state,$(CHECKS_OUT)/sfd_chan,scripts/four_state_sim --level sfd_chan \
 		--netlist $(CHAN_FINAL)/6_final.v --work $(CHECKS_OUT)/sfd_chan/four_state)
+	@$(call final_check,floorplan,$(CHECKS_OUT)/sfd_chan,$(CHECK_OPENROAD) scripts/check_floorplan.py \
+		--level partition --db $(CHAN_FINAL)/6_final.odb --config flow/sfd_chan/config.mk)
 	@$(call final_verdict,$(CHECKS_OUT)/sfd_chan)
 
 # The partition is a black box in the top's netlist and database, so its final netlist, database
@@ -59,4 +61,7 @@ top-final-checks:
 	@$(call final_check,four_state,$(CHECKS_OUT)/sfd_top,scripts/four_state_sim --level sfd_top \
 		--netlist $(TOP_FINAL)/6_final.v --netlist $(CHAN_FINAL)/6_final.v \
 		--work $(CHECKS_OUT)/sfd_top/four_state)
+	@$(call final_check,floorplan,$(CHECKS_OUT)/sfd_top,$(CHECK_OPENROAD) scripts/check_floorplan.py \
+		--level top --db $(TOP_FINAL)/6_final.odb --config flow/sfd_top/config.mk \
+		--synth-db $(TOP_RESULTS)/1_synth.odb --liberty $(CELL_LIBERTY))
 	@$(call final_verdict,$(CHECKS_OUT)/sfd_top)

@@ -4,11 +4,15 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci model-test unit-test bench-chan bench-top chan-place-check chan-place-views early-chan early-top floorplan-check
+.PHONY: ci model-test unit-test floorplan-test bench-chan bench-top chan-place-check chan-place-views early-chan early-top floorplan-check
 
 # Python reference model
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests/model
+
+# Unit plan of the top floorplan and its part of the floorplan check
+floorplan-test:
+	openroad -python -exit tests/floorplan/test_unit_plan.py
 
 # Unit benches (Verilator)
 unit-test:

@@ -11,10 +11,13 @@ import tempfile
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "floorplan"))
 
 import odb  # noqa: E402
 
+import floorplan_db  # noqa: E402
 import scan_trace  # noqa: E402
+import unit_plan  # noqa: E402
 
 
 UTILIZATION_BAND = (0.50, 0.58)
@@ -430,6 +433,138 @@ def check_orientation(check, level, block, srams, partitions, settings):
         check.ok(item, ", ".join(parts))
 
 
+def cell_units(cells, macros):
+    """Unit of every placed cell. Cells that the flow added take the unit of what they drive, else of
+    what drives them, through chains of such cells."""
+    units = {inst.getName(): unit_plan.unit_of(inst.getName()) for inst in macros}
+    pending = []
+    for inst in cells:
+        if "/" in inst.getName():
+            units[inst.getName()] = unit_plan.unit_of(inst.getName())
+        else:
+            pending.append(inst)
+    while pending:
+        left = []
+        for inst in pending:
+            unit = neighbour_unit(inst, units, "OUTPUT") or neighbour_unit(inst, units, "INPUT")
+            if unit:
+                units[inst.getName()] = unit
+            else:
+                left.append(inst)
+        if len(left) == len(pending):
+            break
+        pending = left
+    for inst in pending:
+        units[inst.getName()] = unit_plan.TOP_LEVEL
+    return {inst.getName(): units[inst.getName()] for inst in cells}
+
+
+def neighbour_unit(inst, units, direction):
+    """The unit most of the cells on the nets of the instance's pins of one direction belong to."""
+    counts = {}
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or scan_trace.is_supply(iterm) or iterm.getIoType() != direction:
+            continue
+        for other in net.getITerms():
+            unit = units.get(other.getInst().getName())
+            if other.getInst() != inst and unit:
+                counts[unit] = counts.get(unit, 0) + 1
+    return max(counts, key=counts.get) if counts else None
+
+
+def unit_geometry(block, srams, partitions):
+    core = box_um(block, block.getCoreArea())
+    rows = block.getRows()
+    if not rows:
+        raise floorplan_db.FloorplanError("the database has no rows")
+    site_width = scan_trace.microns(block, rows[0].getSite().getWidth())
+    geometry = unit_plan.Geometry.from_partitions(core, [box_um(block, inst.getBBox()) for inst in partitions],
+                                                  site_width)
+    return geometry, [box_um(block, inst.getBBox()) for inst in srams]
+
+
+def synthesized_unit_areas(synth_db, liberty):
+    design = floorplan_db.open_design(synth_db)
+    floorplan_db.tcl(design, f"read_liberty {liberty}")
+    return unit_plan.unit_cell_areas(design, design.getBlock())
+
+
+def check_unit_plan(check, result, halo, placed):
+    """The unit plan against the target, and each unit's placed cells against its planned region.
+
+    result is the built arrangement's evaluation by unit_plan, and placed maps each unit to its placed
+    cells as (box, area). The plan fences no unit, so only its fit at the target is held to a bar.
+    """
+    item = "unit plan"
+    plan = result["plan"]
+    problem = unit_plan.shortfall(result)
+    if problem is None:
+        check.ok(item, f"{len(plan.regions)} units fit the spine and arms at {plan.utilization:.0%}, "
+                       f"{plan.cell_area / plan.free_area:.1%} of {plan.free_area:.0f} um2 with growth")
+    else:
+        check.fail(item, problem)
+        if result["fitting"] is not None:
+            plan = unit_plan.plan_units(plan.arrangement, plan.geometry, plan.srams, halo, plan.cell_areas,
+                                        result["fitting"])
+            check.info(f"the regions below are planned at {result['fitting']:.1%}, where every unit is in place")
+
+    for unit, _ in unit_plan.UNIT_PLACES:
+        cells = placed.get(unit, [])
+        rects = [box for _, box in plan.regions.get(unit, [])]
+        if not cells and not rects:
+            continue
+        region = sum(area(box) for box in rects)
+        cell_area = sum(value for _, value in cells)
+        inside = sum(1 for box, _ in cells if any(contains(rect, centre(box)) for rect in rects))
+        density = f"{cell_area / region:.1%}" if region > 0 else "no region"
+        share = f"{inside / len(cells):.0%}" if cells else "none"
+        middle = ""
+        if cells:
+            x = sum(centre(box)[0] for box, _ in cells) / len(cells)
+            y = sum(centre(box)[1] for box, _ in cells) / len(cells)
+            middle = f", centred at ({x:.0f}, {y:.0f})"
+        check.info(f"{unit}: {len(cells)} cells, {cell_area:.0f} um2 over a planned {region:.0f} um2 ({density}), "
+                   f"{share} of the cells inside{middle}")
+
+
+def centre(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def contains(rect, point):
+    return rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]
+
+
+def check_units(check, block, srams, partitions, cells, settings, synth_db, liberty):
+    item = "unit plan"
+    try:
+        utilization = float(settings["FLOORPLAN_UTILIZATION"])
+        growth = float(settings["FLOORPLAN_CELL_GROWTH"])
+        halo = float(settings["FLOORPLAN_SRAM_HALO"])
+        channel = float(settings["FLOORPLAN_SRAM_CHANNEL"])
+        arrangement = settings["FLOORPLAN_SRAM_ORIENT"]
+        if not srams:
+            raise floorplan_db.FloorplanError("no SRAMs in the spine")
+        master = srams[0].getMaster()
+        sram_size = (scan_trace.microns(block, master.getWidth()), scan_trace.microns(block, master.getHeight()))
+        geometry, sram_boxes = unit_geometry(block, srams, partitions)
+        areas = synthesized_unit_areas(synth_db, liberty)
+        cell_areas = {unit: value * growth for unit, value in areas.items()}
+        result = unit_plan.evaluate(arrangement, geometry, sram_boxes, sram_size, channel, halo, cell_areas,
+                                    utilization)
+    except (KeyError, ValueError, floorplan_db.FloorplanError) as error:
+        check.fail(item, f"no plan: {error}")
+        return
+
+    units = cell_units(cells, srams)
+    placed = {}
+    for inst in cells:
+        box = box_um(block, inst.getBBox())
+        placed.setdefault(units[inst.getName()], []).append((box, area(box)))
+    check_unit_plan(check, result, halo, placed)
+
+
 def check_chains(check, level, block):
     item = "scan chains"
     chains = scan_trace.trace_chains(block)
@@ -450,16 +585,26 @@ def main():
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
     parser.add_argument("--db", required=True, help="placed or routed database")
     parser.add_argument("--config", required=True, help="the level's config.mk")
+    parser.add_argument("--synth-db", help="the top's synthesized database (1_synth.odb beside --db)")
+    parser.add_argument("--liberty", help="a standard-cell Liberty, to tell buffers (top only)")
     args = parser.parse_args()
 
     check = Check()
-    for path in (args.db, args.config):
+    inputs = [args.db, args.config]
+    if args.level == "top":
+        args.synth_db = args.synth_db or os.path.join(os.path.dirname(os.path.abspath(args.db)), "1_synth.odb")
+        if not args.liberty:
+            check.fail("inputs", "the top's unit plan needs --liberty")
+        inputs += [args.synth_db] + ([args.liberty] if args.liberty else [])
+    for path in inputs:
         if not os.path.isfile(path):
             check.fail("inputs", f"{path} not found")
     if check.failures:
         return 1
     try:
-        settings = flow_settings(args.config, ["MAX_ROUTING_LAYER", "FLOORPLAN_SRAM_ORIENT"])
+        settings = flow_settings(args.config, ["MAX_ROUTING_LAYER", "FLOORPLAN_SRAM_ORIENT", "FLOORPLAN_UTILIZATION",
+                                               "FLOORPLAN_CELL_GROWTH", "FLOORPLAN_SRAM_HALO",
+                                               "FLOORPLAN_SRAM_CHANNEL"])
         block = scan_trace.read_block(args.db)
     except (RuntimeError, scan_trace.TraceError, OSError) as error:
         check.fail("inputs", str(error))
@@ -476,6 +621,7 @@ def main():
     check_utilization(check, args.level, block, srams, partitions, cells)
     if args.level == "top":
         check_channels(check, block, partitions)
+        check_units(check, block, srams, partitions, cells, settings, args.synth_db, args.liberty)
     check_keepouts(check, args.level, block, srams, partitions, cells)
     check_pins(check, args.level, block)
     check_orientation(check, args.level, block, srams, partitions, settings)

@@ -22,6 +22,7 @@ step() {
 function_lane() {
   step model-test make --no-print-directory model-test
   step unit-benches make --no-print-directory unit-test
+  step floorplan-test make --no-print-directory floorplan-test
   step lock signoff lock
   step signoff-top-function make --no-print-directory bench-top SIGNOFF_CORES=4
   step signoff-chan-function make --no-print-directory bench-chan SIGNOFF_CORES=4
@@ -55,4 +56,4 @@ while read -r verdict name seconds; do
   fi
 done <"$results"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]

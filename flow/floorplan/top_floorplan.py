@@ -8,6 +8,7 @@ import odb
 
 sys.dont_write_bytecode = True
 import floorplan_db as fp  # noqa: E402
+import unit_plan  # noqa: E402
 
 
 # Partition orientation by corner, so that every partition has its SRAMs on the outer edge
@@ -67,33 +68,49 @@ def main():
     sram_width = srams[0].getMaster().getHeight() / dbu
     sram_height = srams[0].getMaster().getWidth() / dbu
 
-    # Outline: 3:2, with the partitions and the arm setting the height and the spine taking the
-    # rest of the width. Every gap other than the spine and the arms is a plain channel.
-    height = fp.snap_up(2 * partition_height + arm + 2 * edge_channel, row_height)
-    width = fp.snap_up(ASPECT * height, site_width)
-    spine = width - 2 * (partition_width + edge_channel)
+    # Outline: 3:2, with the partitions in the corners, the spine taking the width between them and
+    # the arms the height. The height is the least at which every unit of the top has its region in
+    # the spine and arms at the target utilization (unit plan), for each SRAM arrangement, with an
+    # arm of at least FLOORPLAN_ARM_HEIGHT. Every gap other than the spine and the arms is a plain
+    # channel.
+    sizes = (partition_width, partition_height, edge_channel, site_width, row_height)
+    sram_size = (sram_height, sram_width)
+    cell_areas = {unit: value * growth for unit, value in unit_plan.unit_cell_areas(design, block).items()}
+    least = fp.snap_up(2 * partition_height + arm + 2 * edge_channel, row_height)
+    solved = {}
+    for arrangement in unit_plan.ARRANGEMENTS:
+        height = least
+        while not unit_fit(arrangement, height, sizes, sram_size, sram_channel, sram_halo, cell_areas, utilization):
+            height += row_height
+            if height > 2 * least:
+                raise fp.FloorplanError(f"the units do not fit {arrangement} SRAMs at {utilization:.0%} up to a "
+                                        f"height of {height:.2f} um")
+        solved[arrangement] = height
+        print(f"  outline for {arrangement} SRAMs: height {height:.2f} um, arm {height - least + arm:.2f} um")
+
+    # R90 pairs are kept unless R0 stacks give a smaller outline, since their supply pins cross the
+    # TopMetal1 straps and their pin access was confirmed at the partition
+    if solved["R0"] < solved["R90"]:
+        raise fp.FloorplanError(f"R0 stacks fit a height of {solved['R0']:.2f} um against {solved['R90']:.2f} um "
+                                f"for R90 pairs: the generator builds R90 pairs only")
+    height = solved["R90"]
+    arm = height - least + arm
+    die, core, spine_x, boxes = outline(height, sizes)
+    width = die[2]
+    spine = spine_x[1] - spine_x[0]
     pair_width = 2 * sram_width + sram_channel
     if spine < pair_width + 2 * sram_halo:
         raise fp.FloorplanError(f"spine of {spine:.1f} um is narrower than an SRAM pair of {pair_width:.1f} um")
-
-    margin_x = 10 * site_width
-    margin_y = row_height
-    die = (0.0, 0.0, width, height)
-    core = (margin_x, margin_y, width - margin_x, fp.snap_down(height - margin_y - margin_y, row_height) + margin_y)
     fp.tcl(design, f"initialize_floorplan -die_area {{{' '.join(map(str, die))}}} "
                    f"-core_area {{{' '.join(map(str, core))}}} -site {site.getName()}")
     fp.tcl(design, f"source {fp.setting('MAKE_TRACKS')}")
 
     # Partitions in the corners, a plain channel to each die edge
-    spine_x = (edge_channel + partition_width, width - edge_channel - partition_width)
     partition_boxes = {}
     for name, (row, column, orient) in PARTITIONS.items():
-        x = edge_channel if column == "west" else width - edge_channel - partition_width
-        y = edge_channel if row == "south" else height - edge_channel - partition_height
-        x = fp.snap_down(x, site_width)
-        y = fp.snap_down(y, row_height)
+        x, y = boxes[name][:2]
         place_fixed(partitions[name], orient, x, y, partition_halo, dbu)
-        partition_boxes[name] = (x, y, x + partition_width, y + partition_height)
+        partition_boxes[name] = boxes[name]
         blockages = plain_channels(partition_boxes[name], row, column, die)
         for box in blockages:
             odb.dbBlockage_create(block, *[round(value * dbu) for value in box])
@@ -132,10 +149,25 @@ def main():
                   for box in plain_channels(box, PARTITIONS[name][0], PARTITIONS[name][1], die))
     blocked = fp.union_area([fp.clip(fp.grow(box, sram_halo), core) for box in sram_boxes])
     free = region - blocked
-    print(f"sfd_top floorplan: die {width:.2f} x {height:.2f} um, spine {spine:.2f} um, arms {arm} um")
+    print(f"sfd_top floorplan: die {width:.2f} x {height:.2f} um, spine {spine:.2f} um, arms {arm:.2f} um")
     print(f"  standard cells {cell_area:.0f} um2 without {buffers} synthesis buffers, growth {growth}")
     print(f"  top region free area {free:.0f} um2, utilization {cell_area / free:.1%} as synthesized, "
           f"{cell_area * growth / free:.1%} with growth, target {utilization:.0%}")
+
+    # Unit plan of the spine and arms, for the R90 pairs placed above and for R0 stacks
+    geometry = unit_plan.Geometry.from_partitions(core, list(partition_boxes.values()), site_width)
+    results = unit_plan.compare(geometry, sram_boxes, (sram_height, sram_width), sram_channel, sram_halo,
+                                cell_areas, utilization)
+    lines = []
+    for arrangement in unit_plan.ARRANGEMENTS:
+        result = results[arrangement]
+        unit_plan.report(result["plan"], result["fitting"], result["spine"], lines)
+    print("\n".join(lines))
+    print(f"  SRAM arrangement: R90 pairs, in a height of {solved['R90']:.2f} um against {solved['R0']:.2f} um "
+          f"for R0 stacks")
+    problem = unit_plan.shortfall(results["R90"])
+    if problem:
+        raise fp.FloorplanError(problem)
 
     # Tracks come again from the flow's floorplan step
     for grid in list(block.getTrackGrids()):
@@ -155,6 +187,33 @@ def main():
 
 def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def outline(height, sizes):
+    """Die, core, spine and partition boxes of a 3:2 outline of the given height, in um."""
+    partition_width, partition_height, edge_channel, site_width, row_height = sizes
+    width = fp.snap_up(ASPECT * height, site_width)
+    margin_x = 10 * site_width
+    margin_y = row_height
+    die = (0.0, 0.0, width, height)
+    core = (margin_x, margin_y, width - margin_x, fp.snap_down(height - margin_y - margin_y, row_height) + margin_y)
+    spine_x = (edge_channel + partition_width, width - edge_channel - partition_width)
+    boxes = {}
+    for name, (row, column, _) in PARTITIONS.items():
+        x = edge_channel if column == "west" else width - edge_channel - partition_width
+        y = edge_channel if row == "south" else height - edge_channel - partition_height
+        x = fp.snap_down(x, site_width)
+        y = fp.snap_down(y, row_height)
+        boxes[name] = (x, y, x + partition_width, y + partition_height)
+    return die, core, spine_x, boxes
+
+
+def unit_fit(arrangement, height, sizes, sram_size, channel, halo, cell_areas, utilization):
+    """Whether every unit has its region at the utilization in the outline of this height."""
+    _, core, _, boxes = outline(height, sizes)
+    geometry = unit_plan.Geometry.from_partitions(core, list(boxes.values()), sizes[3])
+    srams = unit_plan.sram_boxes(geometry, arrangement, sram_size, channel)
+    return unit_plan.plan_units(arrangement, geometry, srams, halo, cell_areas, utilization).fits
 
 
 def place_fixed(inst, orient, x, y, halo, dbu):

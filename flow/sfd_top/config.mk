@@ -30,6 +30,8 @@ export FLOORPLAN_SRAM_HALO = 10
 export FLOORPLAN_SRAM_CHANNEL = 80
 export FLOORPLAN_SRAM_ORIENT = R90
 export FLOORPLAN_EDGE_CHANNEL = 15
+# The least arm height; the generator makes the outline taller until every unit of the top has
+# its region at the target utilization
 export FLOORPLAN_ARM_HEIGHT = 60
 export FLOORPLAN_PARTITION_HALO = 10
 
@@ -50,15 +52,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/common/post_cts.tcl
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_global_route.tcl
 export ECO_ROUTE_SETTINGS = $(TOP_SCRIPTS)/global_route_settings.tcl
-# Global route ends with 85 tracks over on Metal5 above the east FFT SRAMs, in cells of one or
-# two tracks, which are left to the detailed router (run top-route-3)
+# Global route overflowed by 85 tracks on Metal5 above the east FFT SRAMs in the first outline
+# (run top-route-3) and by none in the outline solved from the unit plan (run top-route-5).
+# Overflow stays allowed and is read from the congestion report.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# The incremental global route after the repair at global route had not ended after 30 minutes
-# (run top-route-3), so the top's slew, load and timing repair after the tree is left to the
-# ECO stage on extracted parasitics
-export SKIP_INCREMENTAL_REPAIR = 1
-# Antenna repair at global route waits on incremental global routes in the same way (over 20
-# minutes for its first 200 diodes). After detailed routing, the flow's antenna repair routes the
+# Antenna repair at global route waited over 20 minutes on incremental global routes for its
+# first 200 diodes in the first outline, and the flow's repair after detailed routing routes the
 # whole top again (over an hour in run top-route-3, 1,244 violations left after 10 passes). The
 # top's antennas are repaired in the ECO stage instead, whose detailed route takes the timing
 # repairs at the same time.
