@@ -96,11 +96,14 @@ Review of the plan
        height. The hub and north end keep about 246,000 um2, while the window
        table alone needs about 130,000 um2 of scan flip-flops.
      - high
-     - The spine is solved again from the first synthesis, with the
-       partitions shaped to widen it. With R90 pairs at both ends the hub
-       between them is more than three times the case's 246,000 um2
-       (specification, Floorplan). An R0 stack was not run.
-     - ``scripts/check_floorplan.py`` on the placed top, run ``top-place-1``
+     - The floorplan generator plans a region for each of the top's units from
+       the synthesized netlist and makes the 3:2 outline tall enough for every
+       unit to fit at 54%, for R90 pairs and for R0 and MX pairs. Both need a
+       die of 3,561.12 x 2,373.84 um, so the R90 pairs stay (specification,
+       Spine, arms and outline).
+     - ``tests/floorplan/test_unit_plan.py`` in CI, and ``scripts/check_floorplan.py``
+       on the placed top of run ``top-route-5``, which reports each unit's
+       region, placed utilization and share of cells inside it
    * - R8
      - The first sizing counted no SRAM halos and took the spine alone as the
        top. A 1,165 x 940 um partition is at 54.6% without halos and 65% with
@@ -294,7 +297,11 @@ the interface now carry it.
        compare, so ``fail`` is settled before ``done`` crosses (specification,
        Memory BIST).
      - ``tb/unit/sfd_sram_tb.sv``, with a fault on the last read and a check
-       that ``done`` rises 32 or more cycles after the last compare
+       that ``done`` rises 32 or more cycles after the last compare, and
+       ``+test=bist`` of the top bench, which captures MBIST_STAT at chosen
+       ``tck`` edges after the last March C- access of the FFT and partition
+       engines and checks that ``done`` is not shown within 34 cycles and is
+       shown by 40
    * - S8
      - ``rst_n`` alone during a March C- run clears the wrapper's enable and
        ``A_BIST_EN`` registers between clock edges and stops its clock gate. At

@@ -538,19 +538,40 @@ Spine, arms and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The FFT SRAMs stand in the spine either as two pin-facing R90 pairs, one at the north
-end and one at the south end, or as an R0 stack four high. With halos a pair blocks
-482.68 x 804.48 um and the stack 804.48 x 845.36 um, so the stack needs a spine of
-at least about 840 um. The data flow puts the sample distribution, ``seq``, ``nco``,
-the reference lane, ``norm_coef``, ``fetch`` and the butterfly datapath in the hub
-between the pairs, and ``tap`` and ``mbist_ctl`` at the north end beside the north
-pair, whose wires to the hub pass that pair. No unit is fenced. ``regs``, which
-holds the window table, is placed by the flow wherever its connections pull it.
+end and one at the south end, or as two pin-facing R0 and MX pairs, one above the
+other, at the same ends. With halos an R90 pair blocks 482.68 x 804.48 um and an R0
+pair 804.48 x 482.68 um.
 
-Each arm is 60 um tall, which gives 142 horizontal tracks on each of Metal3 and
-Metal5 at their 0.42 um pitch. The west arm carries 162 front-end wires (126 sample
-bits in, 36 control bits out). They fill 57% of those 285 tracks, or 84% of what
-remains after the flow's global-route adjustments. The first global route confirms
-the width, and any height added to an arm is added to the die.
+The spine and the outline follow from a plan of the top's units (finding R7), which
+the floorplan generator makes from the synthesized netlist. Each unit's cell area,
+grown by 1.35, gets a region at 54% in the places the data flow gives it, filled in
+this order.
+
+=================  ==========================================================
+Unit               Places, in order
+=================  ==========================================================
+``fe_io``          West end of the west arm
+``axis_out``       East end of the east arm
+``tap``            Strips beside the north SRAM pair, then the hub
+``mbist_ctl``      Strips beside the north SRAM pair, then the hub
+``regs``           North-west strip under the AXI4-Lite ports, then the hub
+``ifft``           The channels of both SRAM pairs, the strips beside them,
+                   then the south of the hub
+Other units        The hub between the pairs. The reference lane and
+                   ``norm_coef`` may continue into the arms
+=================  ==========================================================
+
+The generator starts from arms of ``FLOORPLAN_ARM_HEIGHT`` (60 um) and makes the
+3:2 outline taller, one row at a time, until every unit has its region at 54%. It
+does this for both SRAM arrangements and keeps the R90 pairs unless the R0 pairs
+give a smaller outline, since the R90 pairs' supply pins cross the TopMetal1 straps
+and their pin access was shown in the partition. The regions are a plan and not
+fences. The floorplan check reports each unit's placed cells against its region.
+
+Each arm is at least 60 um tall, which gives 142 horizontal tracks on each of Metal3
+and Metal5 at their 0.42 um pitch. The west arm carries 162 front-end wires (126
+sample bits in, 36 control bits out). They fill 57% of those 285 tracks, or 84% of
+what remains after the flow's global-route adjustments.
 
 For partitions of width W and height H, arms of height a and plain channels of
 width c at the die edge, the die is 2H + a + 2c tall and 2W + S + 2c wide, where S
@@ -581,19 +602,14 @@ buffers that synthesis inserted. Grown by 1.35 at 54%, they need 701,070 um2 of 
 area. The smallest core with the SRAM row on its north edge and the 0.8 ratio that
 holds it leaves 260 um of logic east of the SRAMs and 328 um south of them.
 
-At the top the generator counts 832,550 um2 of cells without 4,130 synthesis
-buffers. With arms of 60 um and plain channels of 15 um, the die height
-2H + a + 2c is rounded up to a whole row, and the width is 1.5 times the height. The
-rounding makes the spine 1.4 um wider than the equation gives. Each FFT pair leaves
-282 um of the spine's width beside it, and the hub between the pairs is 755 um tall,
-about 789,000 um2. An R0 stack would fit this spine too, but it was not run.
-
-The top region comes out at 57.7% with growth, above the 54% target. Its geometric
-cause is the spine, whose width follows from the partition's height through the 3:2
-outline. By the equations above, partitions about 10 um taller, from a lower
-``FLOORPLAN_EAST_TO_SOUTH``, would widen the spine by about 50 um and bring the top
-region to 54%. That has not been run. The spine was solved from the top's whole
-cell area, not unit by unit as first planned.
+At the top the generator counts 832,824 um2 of cells without 4,147 synthesis
+buffers, 1,124,313 um2 with growth. With 60 um arms the die is 3,527.04 x
+2,351.16 um, and the units need 58.0% of the top region with R90 pairs and 57.8%
+with R0 pairs. Six rows more make every unit fit at 54% in both arrangements: the
+die is 3,561.12 x 2,373.84 um, the arms 82.68 um and the spine 1,080.24 um. The
+top region then has 2,098,835 um2 free with R90 pairs, 53.6% with growth, and
+2,106,471 um2 with R0 pairs, 53.4%. Both need the same outline, so the R90 pairs
+stay.
 
 Sizes from the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -613,16 +629,15 @@ Partition core                       1,215.84 x 1,122.66 um                ``cha
 Partition free area                  701,298 um2                           ``chan-place-1``
 Partition utilization                40.0% as synthesized, 54.0% with      ``chan-place-1``
                                      growth
-Die                                  3,527.04 x 2,351.16 um                ``top-place-1``
-Spine width                          1,046.16 um                           ``top-place-1``
-Arms                                 60 um set, 64.26 um as placed on      ``top-place-1``
-                                     whole rows
+Die                                  3,561.12 x 2,373.84 um                ``top-route-5``
+Spine width                          1,080.24 um                           ``top-route-5``
+Arms                                 82.68 um                              ``top-route-5``
 Plain channel width at the die edge  11.34 to 15.36 um                     ``top-place-1``
-Top region free area                 1,946,940 um2                         ``top-place-1``
-Top region utilization               42.8% as synthesized, 57.7% with      ``top-place-1``
-                                     growth
+Top region free area                 2,098,835 um2                         ``top-route-5``
+Top region utilization               53.6% with growth, 50.0% as placed    ``top-route-5``
 SRAM orientation in the partitions   R90 and MXR90, two pin-facing pairs   ``chan-place-1``,
                                      on the north edge                     trial run
-FFT SRAM arrangement in the spine    R90 and MXR90 pairs at the north      ``top-place-1``
-                                     and south ends. R0 stack not run
+FFT SRAM arrangement in the spine    R90 and MXR90 pairs at the north      ``top-route-5``
+                                     and south ends, the same outline as
+                                     R0 and MX pairs
 ===================================  ====================================  ================
