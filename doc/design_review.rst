@@ -410,12 +410,13 @@ names the run that showed it.
        GDS while the router's check passes.
      - medium
      - An antenna diode stands beside each partition input and each gate that a
-       partition drives (``flow/sfd_top/pre_global_route.tcl``), 941 in all. Open:
+       partition drives (``flow/sfd_top/pre_global_route.tcl``). Open:
        the sign-off command does not check the partition's inputs, for want of
        antenna values in its LEF, and a stricter copy of the kit's antenna deck
        has not been run on the top's GDS.
-     - Runs ``top-route-3`` and ``top-route-4`` place them; the top's routed
-       layout has 507 other antenna misses, left to its ECO stage
+     - Runs ``top-route-3``, ``top-route-4`` and ``top-route-5`` place them
+       (910 in ``top-route-5``); the top's other antenna misses, 476 nets in the
+       routed layout of ``top-route-5``, are left to its ECO stage
    * - P7
      - The partition's outline follows its synthesized area. A later synthesis
        came out one site (0.48 um) narrower, which moves every port on the spine
@@ -437,5 +438,47 @@ names the run that showed it.
      - medium
      - Fixed in the flow. Hold is not checked through the test_mode register in
        the flow's mode, and the legalization after the tree falls back to a wider
-       displacement when the default fails.
-     - Run ``top-route-4``
+       displacement when the default fails. In the outline of the unit plan the
+       arms are 82.68 um tall and the default displacement served.
+     - Runs ``top-route-4`` and ``top-route-5``
+   * - P9
+     - On the routed top the antenna repair legalizes its own diodes with every
+       other cell held FIRM, and stopped (DPL-0036) on 2 or 3 diodes of front-end
+       input nets at the crowded west end of the arm, so the top's ECO stage
+       never reached its detailed route.
+     - high
+     - Fixed in the ECO stage. The other cells get their placement status back
+       and the diodes are legalized with a wider displacement
+       (``flow/common/eco.tcl``).
+     - Run ``top-route-5``, whose ECO stage inserted 698 diodes on 482 nets in
+       one repair
+   * - P10
+     - Each top supply pin is a short TopMetal1 box that only abuts the end of
+       its strap. The drop analysis can then leave a pin out of its network:
+       three of the five north taps of each rail fed nothing, and 5% of static
+       drop was measured where the grid itself gives about 3.8%. The taps on
+       TopMetal1 also miss the specification's TopMetal2 supply layer, and each
+       carries up to 88.6 mA in 2.2 um of TopMetal1.
+     - high
+     - Open. A grid fed from TopMetal2 spurs whose pins overlap the straps, with
+       20 um TopMetal2 straps, wider TopMetal1 over the FFT SRAMs and links
+       across the arms, measured 0.69% (VDD) and 0.79% (VSS) in our own drop
+       analysis of the routed top at 530.5 mW. It is not yet in the flow.
+     - Our analysis with the sign-off command's layer resistances on the
+       database of run ``top-route-4``; the sign-off ``ir`` check
+   * - P11
+     - The top's own registers spread over 2.54 to 5.01 ns of clock arrival at
+       slow. The register tree spans arm end to arm end with a buffer every
+       100 um, the arms hang from taps at the spine's edge, the register bus
+       gate hangs at the end of the macro tree, and the tree's buffers in the
+       FFT SRAM channels gain up to 1.5 ns after routing. Most of the 1,237 hold
+       buffers after the tree answer a mix of corners in the flow's two-corner
+       session, not sign-off's misses.
+     - high
+     - Open. A tree with a buffer every 200 um, a driver for each arm at the
+       spine, feeds to the partitions and the register bus from the root, and
+       each register tree delayed to the gated registers' mean gave 2.65 to
+       3.08 ns on placement parasitics, with 564 hold buffers. It is not yet in
+       the flow, and has not been routed.
+     - Our clock arrival measurement on the placed top of runs ``top-route-4``
+       and ``top-route-5``; ``scripts/clock_report.tcl`` on the routed top

@@ -105,10 +105,14 @@ Order  Bus                                                  Bits   Dir
 Power
 -----
 
-Power enters on TopMetal2 straps that run east to west across the block. The chip
-grid feeds them through five taps per rail on the north edge and five on the south
-edge. The partitions carry their own grids on Metal5 and TopMetal1, with supply
-pins on TopMetal1, which the top joins from TopMetal2. Where the chip grid meets the
+Power enters through five taps per rail on the north edge and five on the south
+edge, which feed TopMetal2 straps that run east to west across the block. In the
+layout of run ``top-route-5`` each tap is still the end of a TopMetal1 strap carried
+to the die edge, with its pin on TopMetal1, not yet on TopMetal2, the supply layer
+of the specification. Taps on TopMetal2 are designed but not yet in the flow (review
+finding P10). The
+partitions carry their own grids on Metal5 and TopMetal1, with supply pins on
+TopMetal1, which the top joins from TopMetal2. Where the chip grid meets the
 taps, TopMetal2 lines wider than 5 um must keep 5 um apart if they run side by side
 for more than 50 um (the kit's rule TM2.bR).
 
@@ -138,7 +142,7 @@ View        Content
 ==========  ============================================================================
 GDS         Layout of ``sfd_top`` with the partitions and SRAMs merged, and of
             ``sfd_chan`` alone
-LEF         Abstract of ``sfd_top``, with its pins and the TopMetal2 taps
+LEF         Abstract of ``sfd_top``, with its pins and supply taps
 Liberty     Timing model of ``sfd_top``, one for each sign-off corner (slow and fast)
 Netlist     Final Verilog netlists of ``sfd_top`` and ``sfd_chan``, with scan
 SPEF        Parasitics of the final layout, maximum RC for slow and minimum RC for fast

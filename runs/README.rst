@@ -25,6 +25,8 @@ chan-route-3        sfd_chan    ECO, sign-off    +0.051    0       +0.032       
                                 PASS                                                                 1,225 x 1,130 um
 top-route-4         sfd_top     routed, GDS,     -4.78     -195.1  -1.10           262       2       3,527 x 2,351 um
                                 sign-off
+top-route-5         sfd_top     routed, GDS,     -1.18     -48.7   -0.17           0         0       3,561 x 2,374 um,
+                                sign-off                                                             50.0% placed
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -34,10 +36,11 @@ repair, setup after it, and overflow in tracks; top-route-3's DRC column counts 
 detailed router's violations at the end of its first route (24 passes), before the
 antenna repair's second route, which had not ended. top-route-4 reports the sign-off
 command on the routed top before any repair on routed parasitics, its DRC column the
-router's violations at its last pass. The sign-off command's main figures of each
+router's violations at its last pass; top-route-5 the same, after the repair at global
+route and before its ECO stage. The sign-off command's main figures of each
 level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,
 ``top-route-1.rst``, ``top-route-2.rst``, ``chan-route-2.rst``, ``top-route-3.rst``,
-``chan-route-3.rst``, ``top-route-4.rst``. Pictures of each level
+``chan-route-3.rst``, ``top-route-4.rst``, ``top-route-5.rst``. Pictures of each level
 are in ``pictures/``.
