@@ -460,12 +460,13 @@ names the run that showed it.
        TopMetal1 also miss the specification's TopMetal2 supply layer, and each
        carries up to 88.6 mA in 2.2 um of TopMetal1.
      - high
-     - Open. A grid fed from TopMetal2 spurs whose pins overlap the straps, with
-       20 um TopMetal2 straps, wider TopMetal1 over the FFT SRAMs and links
-       across the arms, measured 0.69% (VDD) and 0.79% (VSS) in our own drop
-       analysis of the routed top at 530.5 mW. It is not yet in the flow.
-     - Our analysis with the sign-off command's layer resistances on the
-       database of run ``top-route-4``; the sign-off ``ir`` check
+     - Fixed in the flow. The grid is fed from TopMetal2 spurs whose pins
+       overlap the straps, with 20 um TopMetal2 straps, 12 um TopMetal1 straps
+       over the FFT SRAMs and links across the arms. Our own analysis gave
+       0.69% (VDD) and 0.79% (VSS) on the database of ``top-route-4``, and the
+       sign-off command 0.661% and 0.781% on the routed top of ``top-route-6``.
+     - ``signoff run --only power,ir`` on run ``top-route-6``; the full sign-off
+       of a top with this grid is still to run
    * - P11
      - The top's own registers spread over 2.54 to 5.01 ns of clock arrival at
        slow. The register tree spans arm end to arm end with a buffer every

@@ -106,11 +106,11 @@ Power
 -----
 
 Power enters through five taps per rail on the north edge and five on the south
-edge, which feed TopMetal2 straps that run east to west across the block. In the
-layout of run ``top-route-5`` each tap is still the end of a TopMetal1 strap carried
-to the die edge, with its pin on TopMetal1, not yet on TopMetal2, the supply layer
-of the specification. Taps on TopMetal2 are designed but not yet in the flow (review
-finding P10). The
+edge, which feed TopMetal2 straps that run east to west across the block. Each tap
+is a 30 um TopMetal2 spur from the die edge across its rail's first four straps,
+with its pin over the spur's end and the first strap (review finding P10). The
+layout of run ``top-route-5`` still has the earlier taps, the ends of TopMetal1
+straps with their pins on TopMetal1. The
 partitions carry their own grids on Metal5 and TopMetal1, with supply pins on
 TopMetal1, which the top joins from TopMetal2. Where the chip grid meets the
 taps, TopMetal2 lines wider than 5 um must keep 5 um apart if they run side by side

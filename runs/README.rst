@@ -27,6 +27,8 @@ top-route-4         sfd_top     routed, GDS,     -4.78     -195.1  -1.10        
                                 sign-off
 top-route-5         sfd_top     routed, GDS,     -1.18     -48.7   -0.17           0         0       3,561 x 2,374 um,
                                 sign-off                                                             50.0% placed
+top-route-6         sfd_top     routed, GDS,     -2.34     -3.70   --              61        0       3,561 x 2,374 um,
+                                drop                                                                 0.78% drop
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -37,10 +39,11 @@ detailed router's violations at the end of its first route (24 passes), before t
 antenna repair's second route, which had not ended. top-route-4 reports the sign-off
 command on the routed top before any repair on routed parasitics, its DRC column the
 router's violations at its last pass; top-route-5 the same, after the repair at global
-route and before its ECO stage. The sign-off command's main figures of each
+route and before its ECO stage. top-route-6 reports the flow's setup at global route
+after its repair, and the sign-off command's drop only. The sign-off command's main figures of each
 level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,
 ``top-route-1.rst``, ``top-route-2.rst``, ``chan-route-2.rst``, ``top-route-3.rst``,
-``chan-route-3.rst``, ``top-route-4.rst``, ``top-route-5.rst``. Pictures of each level
+``chan-route-3.rst``, ``top-route-4.rst``, ``top-route-5.rst``, ``top-route-6.rst``. Pictures of each level
 are in ``pictures/``.

@@ -39,10 +39,14 @@ abstract, which the reused synthesis of the top still holds. Each miss stands in
 setup, hold and antennas on those extracted parasitics, now runs through its
 antenna repair (finding P9) and was routing when this commit was made.
 
-Two designs wait for the next top build: a power grid fed from TopMetal2 taps,
-which measured 0.69% of drop in our own analysis of the routed top (finding P10),
-and a clock tree that brought the top's own registers within 0.42 ns of each other
-on placement parasitics (finding P11).
+Since then the flow feeds the top's grid from TopMetal2 taps (finding P10). The
+top built with it, from the same synthesis and floorplan (run `top-route-6`),
+routed to zero violations and passes the sign-off's drop check at 0.661% (VDD) and
+0.781% (VSS) under BIST, 530.3 mW; its ECO stage and its other checks are still to
+run. A clock tree that brought the top's own registers within 0.42 ns of each other
+on placement parasitics (finding P11) is designed but not yet in the flow. The
+figures of the table come from the flow of commit 3e4a7ef (run `top-route-5`)
+unless the row names `top-route-6`.
 
 Open items stand in `signoff/pending` with their causes, and the review table
 (`doc/design_review.rst`) lists the findings of the routing passes as P1 to P11.
@@ -60,7 +64,7 @@ sign-off command's main figures of each level's last recorded run are in
 | One 64-pair sweep per 197,000 cycles | 196,666 cycles | bench `+test=workload` |
 | Utilization 54% in partitions and top region | partition 55.1% routed (50.6% at placement); top region 50.0% at placement, every unit of the plan fitting at 54% | chan-route-3, top-route-5 |
 | Plain channels at most 40 um | widest 15.4 um | top-route-5 |
-| Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087% (run `chan-route-3`); full-rate sweep 30.5 mW, 0.077% (run `chan-route-2`); top: 5.12% (VDD) and 4.84% (VSS) under BIST | chan-route-3, chan-route-2, top-route-5 |
+| Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087% (run `chan-route-3`); full-rate sweep 30.5 mW, 0.077% (run `chan-route-2`); top: 5.12% (VDD) and 4.84% (VSS) under BIST with the TopMetal1 taps (run `top-route-5`), 0.661% and 0.781% with the TopMetal2 taps of the present flow (run `top-route-6`) | chan-route-3, chan-route-2, top-route-5, top-route-6 |
 | 20 scan chains within 5% of the longest | partition 4 chains of 519 and 520 flops; top 20 chains of 750 and 751, balance 99.9%, routed | chan-route-3, top-route-5 |
 | Scan nets under 5% of signal wirelength | partition 1.83%, top 4.13%, routed | chan-route-3, top-route-5 |
 | Lockup latch at every chain crossing, no shift hold violation | partition: latch before every `scan_out`, shift hold +0.032 ns; top: a latch at each of the 16 crossings and before every `scan_out`, shift hold -0.12 ns at fast on 5 scan inputs | chan-route-3, top-route-5 |
