@@ -25,8 +25,8 @@ chan-route-3        sfd_chan    ECO, sign-off    +0.051    0       +0.032       
                                 PASS                                                                 1,225 x 1,130 um
 top-route-4         sfd_top     routed, GDS,     -4.78     -195.1  -1.10           262       2       3,527 x 2,351 um
                                 sign-off
-top-route-5         sfd_top     routed, GDS,     -1.18     -48.7   -0.17           0         0       3,561 x 2,374 um,
-                                sign-off                                                             50.0% placed
+top-route-5         sfd_top     ECO, sign-off    -0.135    -0.18   +0.005          0         0       3,561 x 2,374 um,
+                                OPEN                                                                 56.7% routed
 top-route-6         sfd_top     routed, GDS,     -2.34     -3.70   --              61        0       3,561 x 2,374 um,
                                 drop                                                                 0.78% drop
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
@@ -38,8 +38,9 @@ repair, setup after it, and overflow in tracks; top-route-3's DRC column counts 
 detailed router's violations at the end of its first route (24 passes), before the
 antenna repair's second route, which had not ended. top-route-4 reports the sign-off
 command on the routed top before any repair on routed parasitics, its DRC column the
-router's violations at its last pass; top-route-5 the same, after the repair at global
-route and before its ECO stage. top-route-6 reports the flow's setup at global route
+router's violations at its last pass; top-route-5 the full sign-off of its ECO
+variant (its routed database before the ECO stage read -1.18 ns of setup and -0.17 ns
+of hold), its DRC column the detailed router's violations before the ECO stage. top-route-6 reports the flow's setup at global route
 after its repair, and the sign-off command's drop only. The sign-off command's main figures of each
 level's last full run are in ``signoff.csv``.
 

@@ -24,16 +24,16 @@ sfd_top,bench_profile_cycles,2236
 sfd_top,bench_sweep_cycles,196666
 sfd_top,bench_sweep_from_ns,1.64907e+06
 sfd_top,bench_sweep_to_ns,1.81573e+06
-sfd_top,cell_area_um2,1.17793e+06
-sfd_top,core_area_um2,8.24347e+06
-sfd_top,die_area_um2,8.29264e+06
-sfd_top,excepted_endpoints,15012
+sfd_top,cell_area_um2,1.18956e+06
+sfd_top,core_area_um2,8.40389e+06
+sfd_top,die_area_um2,8.45353e+06
+sfd_top,excepted_endpoints,15120
 sfd_top,exceptions,12
-sfd_top,hold_slack_ns,-1.09709
+sfd_top,hold_slack_ns,0.004687
 sfd_top,max_delays_ns,8.333
 sfd_top,period_ns,8.333
-sfd_top,power_mw,530.476
-sfd_top,setup_slack_ns,-4.78241
+sfd_top,power_mw,529.125
+sfd_top,setup_slack_ns,-0.355457
 sfd_top,synth_cells,65648
-sfd_top,timed_endpoints,74018
-sfd_top,wire_length_um,5.87687e+06
+sfd_top,timed_endpoints,74072
+sfd_top,wire_length_um,5.41451e+06

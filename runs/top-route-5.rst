@@ -78,6 +78,29 @@ stage writes, was written again by placing once more with the grid of this run
 (8 threads, same inputs), and ``scripts/check_chains.py`` finds every chain of the
 routed database equal to it.
 
+ECO stage
+---------
+
+The ECO stage read the sign-off command's extraction of the routed database
+(``flow/common/eco.tcl``). It began at setup -1.18 ns and hold -1.17 ns in the flow's
+two-corner view. ``repair_design`` put in 197 buffers on 459 nets (161 slew and 365
+load misses), the setup repair resized 33 cells and left -0.34 ns on the AXI4-Lite
+ready outputs, and the hold repair put in 60 buffers. The antenna repair inserted
+698 diodes on 482 nets in one call, where ``top-route-4``'s two attempts had stopped
+in legalization (finding P9). 2,202 nets were routed again: the incremental global
+route took about 10 minutes and the detailed route about 80, to no violation.
+Three more antenna repairs followed, each with its detailed route: 79 diodes on 56
+nets, 16 on 7 and 1 on 1. Each of those routes ended on one Metal5 short in the
+router's own check. The stage
+took 3 h 22 min on 8 threads, beside the detailed route of ``top-route-6`` at the
+lowest priority.
+
+``make top-final-checks`` on the ECO variant passes: every chain of 750 or 751 flops
+flushed through the partitions' chains, balance 99.9%, a latch at each of the 16
+crossings, scan wiring 4.21% of signal wiring, four-state pass, and the floorplan
+check at 56.7% of the top region, inside the band of 50 to 58% (60.8% in
+``top-route-4``).
+
 Sign-off of the routed top
 --------------------------
 
@@ -112,3 +135,41 @@ Partition abstract                  6 differences from the final LEF
 Against ``top-route-4``: setup from -4.78 to -1.18 ns, hold from -1.10 to -0.17 ns,
 slew misses from 606 to 117, load misses from 118 to 10, front-end port skew within
 0.5 ns (1.67 ns before), and no router short.
+
+Sign-off of the ECO variant
+---------------------------
+
+``signoff run signoff/sfd_top.toml --record`` (12 jobs, 37 minutes, DRC 34 of them)::
+
+    SIGNOFF OPEN sfd_top (not signed off): 23 passed; open: size, macros, antenna, ir, slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+==================================  ============================================
+Item                                Value
+==================================  ============================================
+Setup, slow, func and mbist         -0.135 ns in ``u_fetch``, window_index to
+                                    weight, 3 endpoints
+Output setup, scan modes            -0.355 ns, ``axil_rst_n`` to
+                                    ``s_axil_arready``, 3 endpoints
+Hold                                +0.005 ns, met in every mode and corner
+Slew, load (slow)                   65 pins, 3 pins; the worst are FFT SRAM
+                                    inputs tied high by tie cells up to 480 um
+                                    away, which the repair does not buffer
+Antenna                             1 net, 266 against 200 on Metal5
+Clock port skew, register bus       0.674 ns (47 of 100 over 0.5 ns)
+Clock slew (typ)                    451 ps at 7 window byte registers
+Static drop under BIST              5.11% (VDD), 4.84% (VSS), 529.1 mW
+Partition abstract                  6 differences from the final LEF
+Size                                61,441 cells of the top's own
+==================================  ============================================
+
+Routing, DRC, LVS, equivalence, the rtl check, gate-level runs, bench, coverage,
+mutants, structure, crossings and the constraint checks pass.
+
+The project's checks on the same layout: ``make top-final-checks`` passes (above);
+``make flat-timing`` gives setup -0.135 ns at slow (3 endpoints) and hold met at
+slow, and at fast setup met and hold -0.016 ns on 4 endpoints, which each level
+alone meets; crossings between the levels meet both. ``make clock-report`` at slow:
+the top's own registers at 2.72 to 3.98 ns (1.26 ns of spread, 2.47 ns in
+``top-route-4``), the partitions' registers 2.49 to 2.76 ns flat, the FFT SRAM clocks
+1.61 to 1.63 ns. The full-rate sweep draws 526.0 mW and drops 5.23% (VDD) and 4.96%
+(VSS) (``signoff run --only power,ir`` with the workload run).

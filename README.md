@@ -12,7 +12,7 @@ BIST.
 ![sfd_top, routed](runs/pictures/sfd_top_routed_small.png)
 
 The routed top with its four partitions, two on each side of the spine, and the
-four FFT SRAMs in the spine (run `top-route-5`).
+four FFT SRAMs in the spine, after its ECO stage (run `top-route-5`).
 
 ## Status
 
@@ -25,19 +25,22 @@ chain and four-state checks pass on its final layout (run `chan-route-3`).
 The top was built again in an outline solved from a plan of its units (finding R7),
 3,561.12 x 2,373.84 um, with the repair at global route back in its flow (run
 `top-route-5`). Global route ended with no overflow and detailed route with no
-violation. A full `signoff run signoff/sfd_top.toml -D variant=base` on that routed
-database, before its ECO stage, ended SIGNOFF FAIL with 21 checks passed: routing
-and LVS failed only because their pending rows no longer had a miss to cover (the
-rows are removed), and the record check because the run was not recorded. It
-passes DRC, equivalence, the rtl check, structure, crossings, gate-level runs,
-bench, coverage, mutants and the constraint checks. It misses setup by 1.18 ns at slow in the FFT butterfly (123
-endpoints), hold by 0.17 ns on 5 scan inputs, 117 pins' slew limit, 476 nets'
-antenna ratio, the register bus's port skew, the clock slew at 8 window byte
+violation, and its ECO stage, which repairs slew, load, setup, hold and antennas on
+the sign-off command's extraction, ran through for the first time (finding P9). The
+full `signoff run signoff/sfd_top.toml` on that ECO variant ends SIGNOFF OPEN with 23
+checks passed, routing, DRC, LVS, equivalence, the rtl check, structure, crossings,
+gate-level runs, bench, coverage, mutants and the constraint checks among them, and
+hold met in every mode and corner (+0.005 ns). It misses setup by 0.135 ns at slow on 3 endpoints in `u_fetch`, output
+setup by 0.355 ns on 3 AXI4-Lite ready outputs in the scan modes, 65 pins' slew
+limit (SRAM inputs tied high from far away) and 3 pins' load limit, one net's
+antenna ratio, the register bus's port skew, the clock slew at 7 window byte
 registers, static drop (5.1% against 1%), its planned size, and the partition
 abstract, which the reused synthesis of the top still holds. Each miss stands in
-`signoff/pending` with its figure. The top's ECO stage, which repairs slew, load,
-setup, hold and antennas on those extracted parasitics, now runs through its
-antenna repair (finding P9) and was routing when this commit was made.
+`signoff/pending` with its figure. The project's scan, chain, four-state and
+floorplan checks pass on the same layout (56.7% of the top region, routed). Flat
+timing across both levels fails by 0.016 ns of hold at fast on 4 endpoints, which
+each level alone meets; setup flat is the top's -0.135 ns. The top's own registers
+now spread over 1.26 ns of clock arrival at slow (2.47 ns before).
 
 Since then the flow feeds the top's grid from TopMetal2 taps (finding P10). The
 top built with it, from the same synthesis and floorplan (run `top-route-6`),
@@ -56,19 +59,19 @@ sign-off command's main figures of each level's last recorded run are in
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.051 ns in `func` and `mbist`, +15.2 ns in `scan_shift`; top: setup -1.18 ns at slow in the FFT butterfly, 123 endpoints, before its ECO stage (sign-off, extracted) | chan-route-3, top-route-5 |
-| Hold at slow and fast | partition +0.032 ns worst (fast), every mode; top -0.17 ns at typical and -0.16 ns at fast from `scan_in[3]` into the window table, 5 endpoints | chan-route-3, top-route-5 |
+| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.051 ns in `func` and `mbist`, +15.2 ns in `scan_shift`; top: setup -0.135 ns at slow in `u_fetch`, 3 endpoints, and output setup -0.355 ns on 3 AXI4-Lite ready outputs in the scan modes (sign-off, extracted, ECO variant) | chan-route-3, top-route-5 |
+| Hold at slow and fast | partition +0.032 ns worst (fast), every mode; top +0.005 ns, met in every mode and corner; flat across both levels -0.016 ns at fast on 4 endpoints | chan-route-3, top-route-5 |
 | SRAM hold with early macro clocks (finding R9) | partition SRAM inputs met, worst +0.032 ns (fast); top SRAM inputs met | chan-route-3, top-route-5 |
-| Slew, load and fanout within Liberty's limits | partition: every pin within its limits; top: 117 pins over their slew limit, 10 over their load limit and one fanout of 24, before its ECO stage | chan-route-3, top-route-5 |
+| Slew, load and fanout within Liberty's limits | partition: every pin within its limits; top: 65 pins over their slew limit (FFT SRAM inputs tied high by tie cells up to 480 um away) and 3 over their load limit | chan-route-3, top-route-5 |
 | One profile per 3,000 cycles | 2,236 cycles | bench `+test=workload` |
 | One 64-pair sweep per 197,000 cycles | 196,666 cycles | bench `+test=workload` |
-| Utilization 54% in partitions and top region | partition 55.1% routed (50.6% at placement); top region 50.0% at placement, every unit of the plan fitting at 54% | chan-route-3, top-route-5 |
+| Utilization 54% in partitions and top region | partition 55.1% routed (50.6% at placement); top region 56.7% routed (50.0% at placement), every unit of the plan fitting at 54% | chan-route-3, top-route-5 |
 | Plain channels at most 40 um | widest 15.4 um | top-route-5 |
-| Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087% (run `chan-route-3`); full-rate sweep 30.5 mW, 0.077% (run `chan-route-2`); top: 5.12% (VDD) and 4.84% (VSS) under BIST with the TopMetal1 taps (run `top-route-5`), 0.661% and 0.781% with the TopMetal2 taps of the present flow (run `top-route-6`) | chan-route-3, chan-route-2, top-route-5, top-route-6 |
+| Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087% (run `chan-route-3`); full-rate sweep 30.5 mW, 0.077% (run `chan-route-2`); top: 5.11% (VDD) and 4.84% (VSS) under BIST (529.1 mW), 5.23% and 4.96% under the full-rate sweep (526.0 mW), with the TopMetal1 taps (run `top-route-5`), 0.661% and 0.781% with the TopMetal2 taps of the present flow (run `top-route-6`) | chan-route-3, chan-route-2, top-route-5, top-route-6 |
 | 20 scan chains within 5% of the longest | partition 4 chains of 519 and 520 flops; top 20 chains of 750 and 751, balance 99.9%, routed | chan-route-3, top-route-5 |
-| Scan nets under 5% of signal wirelength | partition 1.83%, top 4.13%, routed | chan-route-3, top-route-5 |
-| Lockup latch at every chain crossing, no shift hold violation | partition: latch before every `scan_out`, shift hold +0.032 ns; top: a latch at each of the 16 crossings and before every `scan_out`, shift hold -0.12 ns at fast on 5 scan inputs | chan-route-3, top-route-5 |
-| No control output unknown after reset (four-state) | both levels' final netlists pass, `scan_out` gated by `scan_en` | chan-route-3, top-route-4 |
+| Scan nets under 5% of signal wirelength | partition 1.83%, top 4.21%, routed | chan-route-3, top-route-5 |
+| Lockup latch at every chain crossing, no shift hold violation | partition: latch before every `scan_out`, shift hold +0.032 ns; top: a latch at each of the 16 crossings and before every `scan_out`, shift hold met | chan-route-3, top-route-5 |
+| No control output unknown after reset (four-state) | both levels' final netlists pass, `scan_out` gated by `scan_en` | chan-route-3, top-route-5 |
 | March C- BIST on all 20 SRAMs through the TAP | passes in RTL simulation and in every gate-level run on both levels' synthesized and final netlists, planted faults found on exactly the faulty macros | bench `+test=bist`, chan-route-3, top-route-5 |
 | About 77,000 cells (15,000 a partition, 17,000 top) | 21,866 logic cells a partition (23,478 with buffers and ties, 28,583 placed), 61,441 of the top's own, about 149,000 in all | chan-route-3, top-route-5 |
 
@@ -159,4 +162,6 @@ first, its ECO stage and timing views, then the top through its ECO stage), runs
 end from a clean checkout: the runs of this pass were made stage by stage with the
 same commands, as `runs/` records. The top of run `top-route-5` reused the
 synthesis of `top-route-4`, which is why its database holds the partition's older
-abstract. `build/` holds every output and starts empty.
+abstract. With the present flow's grid (run `top-route-6`) the top has been routed
+and its drop checked, but its ECO stage and full sign-off have not run yet.
+`build/` holds every output and starts empty.
