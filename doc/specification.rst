@@ -593,7 +593,12 @@ The first estimates were 15,000 cells per partition and 17,000 of the top's own,
 of 3,027 x 2,018 um. The first synthesis, with the flow's recipe and without ABC
 buffers, came out much larger, so the planned sizes are now about 22,000 cells per
 partition and 61,500 of the top's own, about 150,000 in all, at
-``IFFT_MULTIPLIERS`` = 3. The partition reached that size only after a change to the
+``IFFT_MULTIPLIERS`` = 3. The planned sizes were corrected at that synthesis: the
+sign-off limits now give twice the corrected sizes as ceilings, 44,000 cells for
+``sfd_chan`` and 123,000 for the top's own cells, since synthesis settings alone move
+the count by half, and freeze each level's outline as a goal on its die area, at most
+1,385,100 um2 for ``sfd_chan`` (1,225.44 x 1,130.22 um) and 8,453,600 um2 for
+``sfd_top`` (3,561.12 x 2,373.84 um). The partition reached that size only after a change to the
 ``normalizer``: with four real 40 x 18 multipliers it took about 45,500 cells, and a
 single time-shared multiplier (see Partition memory) brought it to 22,000.
 

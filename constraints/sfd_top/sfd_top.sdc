@@ -137,7 +137,17 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Resets: each is synchronized inside, so it is bounded to one clk period
 # from the port instead of timed as data, and its hold is the synchronizer's.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n trst_n}]
+# In the scan modes the synchronizers are bypassed and the tester drives the resets
+# as test inputs at the 25 MHz scan clock, so the bound is one scan clock period
+# there; the functional bound of 8.333 ns stays in func and mbist (run top-route-5
+# read -0.355 ns from axil_rst_n through the bypass to s_axil_arready against it).
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n axil_rst_n trst_n}]
+# Flow only: test_mode is free there, so the bypass joins the reset ports to the AXI4-Lite
+# ready outputs. Sign-off times that path in the scan modes at the scan period, and the
+# flow does the same rather than repair it against the functional one.
+if {$mode eq "flow"} {
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n trst_n}] -to [all_outputs]
+}
 # Resets: hold left to the synchronizers
 set_false_path -hold -from [get_ports {rst_n axil_rst_n trst_n}]
 
