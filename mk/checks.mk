@@ -10,8 +10,9 @@ CHAN_CHAINS = $(CHAN_WORK)/reports/ihp-sg13g2/sfd_chan/base/scan_chains.json
 TOP_CHAINS = $(TOP_WORK)/reports/ihp-sg13g2/sfd_top/base/scan_chains.json
 CELL_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 CHECK_OPENROAD = openroad -python -exit -threads 1
+PYTHON_EXE ?= /opt/eda/bin/python3
 
-.PHONY: chan-final-checks top-final-checks
+.PHONY: chan-final-checks top-final-checks tm2-test
 
 # $(call final_check,NAME,FOLDER,COMMAND) runs one check with its output in FOLDER/NAME.log and
 # adds its verdict and run time to FOLDER/summary.txt. The recipe goes on after a failure, so that
@@ -50,8 +51,8 @@ chan-final-checks:
 top-final-checks:
 	@rm -rf $(CHECKS_OUT)/sfd_top
 	@mkdir -p $(CHECKS_OUT)/sfd_top
-	@$(call require_files,$(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.odb $(TOP_CHAINS) \
-		$(CHAN_FINAL)/6_final.v $(CHAN_FINAL)/6_final.odb $(CHAN_CHAINS) $(CELL_LIBERTY))
+	@$(call require_files,$(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds \
+		$(TOP_CHAINS) $(CHAN_FINAL)/6_final.v $(CHAN_FINAL)/6_final.odb $(CHAN_CHAINS) $(CELL_LIBERTY))
 	@$(call final_check,scan_shift,$(CHECKS_OUT)/sfd_top,scripts/scan_shift_sim --top sfd_top \
 		--netlist $(TOP_FINAL)/6_final.v --netlist $(CHAN_FINAL)/6_final.v --chains $(TOP_CHAINS) \
 		--liberty $(CELL_LIBERTY) --work $(CHECKS_OUT)/sfd_top/scan_shift)
@@ -64,4 +65,10 @@ top-final-checks:
 	@$(call final_check,floorplan,$(CHECKS_OUT)/sfd_top,$(CHECK_OPENROAD) scripts/check_floorplan.py \
 		--level top --db $(TOP_FINAL)/6_final.odb --config flow/sfd_top/config.mk \
 		--synth-db $(TOP_RESULTS)/1_synth.odb --liberty $(CELL_LIBERTY))
+	@$(call final_check,tm2_spacing,$(CHECKS_OUT)/sfd_top,$(PYTHON_EXE) scripts/check_tm2_spacing.py \
+		$(TOP_FINAL)/6_final.gds)
 	@$(call final_verdict,$(CHECKS_OUT)/sfd_top)
+
+# TM2.bR check on a failing and a passing layout of its own
+tm2-test:
+	PYTHON_EXE=$(PYTHON_EXE) tests/tm2/test_tm2_spacing.sh

@@ -23,6 +23,7 @@ function_lane() {
   step model-test make --no-print-directory model-test
   step unit-benches make --no-print-directory unit-test
   step floorplan-test make --no-print-directory floorplan-test
+  step tm2-test make --no-print-directory tm2-test
   step lock signoff lock
   step signoff-top-function make --no-print-directory bench-top SIGNOFF_CORES=4
   step signoff-chan-function make --no-print-directory bench-chan SIGNOFF_CORES=4
@@ -56,4 +57,4 @@ while read -r verdict name seconds; do
   fi
 done <"$results"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
