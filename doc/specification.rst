@@ -497,10 +497,12 @@ less where a halo meets the core edge. A partition's area is therefore its cell 
 divided by 0.54, plus 680,075 um2.
 
 The final cell area is not known at the floorplan. The floorplan generator takes the
-synthesized cell area without the buffers that synthesis inserted, and grows it by
-1.35 for the repair, clock tree and hold buffers that the flow adds up to global
-route. Scan flip-flops are not in that allowance yet. Below, utilization with
-growth is this grown area over the region.
+synthesized cell area without the buffers that synthesis inserted, which the
+floorplan stage removes, and grows it by 1.35 (``FLOORPLAN_CELL_GROWTH``) for the
+cells that the flow adds or enlarges later. Below, utilization with growth is this
+grown area over the region. The growth measured on the routed layouts, and the band
+that the floorplan check takes from it, are derived under Cell growth and the
+utilization band.
 
 The four SRAMs stand R90 and MXR90 along the outer edge in two pairs, with the pins
 of each pair facing each other across an 80 um channel. Inside the halos the channel
@@ -646,3 +648,75 @@ FFT SRAM arrangement in the spine    R90 and MXR90 pairs at the north      ``top
                                      and south ends, the same outline as
                                      R0 and MX pairs
 ===================================  ====================================  ================
+
+Cell growth and the utilization band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan holds the synthesized cell area, grown by 1.35, at 54%. To see what
+the flow adds, we measured the cell area of every stage's database of the
+partition in run ``chan-route-3`` and of the top in run ``top-route-5`` with
+``scripts/utilization_growth.py``. It counts cells as the floorplan check does, and
+divides by the area that the floorplan generator grows, which is 279,795 um2 in the
+partition and 832,824 um2 at the top. The utilization is over the check's region,
+701,298 um2 in the partition and 2,098,835 um2 in the top region.
+
+==========================  ==================  ==================
+Stage                       Partition           Top
+==========================  ==================  ==================
+Floorplan                   1.169 (46.7%)       1.167 (46.3%)
+Placement                   1.273 (50.8%)       1.260 (50.0%)
+Clock tree and hold repair  1.375 (54.9%)       1.403 (55.7%)
+Global route                1.380 (55.0%)       1.420 (56.3%)
+Detailed route              1.380 (55.1%)       1.420 (56.3%)
+ECO stage                   1.381 (55.1%)       1.428 (56.7%)
+==========================  ==================  ==================
+
+The top's placed figure is the one that the floorplan check reported at placement
+in ``top-route-5``, because a later placement in the same work area replaced that
+run's placed database. Its clock tree database without the tree and hold cells
+gives the same 50.0%.
+
+After the ECO stage the growth breaks down as follows, each class as a share of the
+base.
+
+==============================================  =========  =======
+Cells added or enlarged                         Partition  Top
+==============================================  =========  =======
+Scan flip-flops in place of plain ones          10.8%      11.7%
+Tie cells, one for each constant input          6.2%       5.0%
+Repair, port and SRAM input buffers, stitch     10.5%      10.1%
+Clock tree                                      9.6%       12.3%
+Hold buffers                                    0.6%       2.5%
+Antenna diodes                                  0.4%       1.1%
+==============================================  =========  =======
+
+The factor of 1.35 was set before scan insertion was part of the flow. Scan and tie
+cells alone now give the 1.17 of the floorplan stage, and the repairs, the tree, the
+hold buffers and the diodes add 0.21 in the partition and 0.26 at the top, most of
+the difference being in the top's clock tree and hold buffers.
+
+A layout at 54% with the plan's growth therefore routes at 54% x 1.381 / 1.35 =
+55.2% in the partition and 54% x 1.428 / 1.35 = 57.1% at the top. The built outlines
+hold the grown area at 53.9% and 53.6%, because the partition outline is frozen and
+the top outline is made tall enough for every unit's region at 54%, which leaves some
+area over. The routed layouts came out at 55.1% and 56.7%.
+
+The floorplan check accepts a routed layout from 53.5% to 57.6%. This is the range
+from the target with the plan's growth (54.0%) to the target with the larger
+measured growth (57.1%), widened by half a point on each side. The half point covers
+the area that the outline leaves over, 0.4 points at the top, and the ECO stage,
+which added 0.4 points at the top. A routed layout outside the band has grown by
+less than the plan or by more than these runs, and the growth factor must be looked
+at again before the outline is reused.
+
+A placed database still lacks the clock tree, the hold buffers and the later
+repairs. From placement to the routed layout the partition grew by 1.085 and the top
+by 1.134. The check therefore holds a database without signal routing to the routed
+band divided by that growth, the low end by the larger factor and the high end by
+the smaller, which gives 47.2% to 53.1%. The placed partition (50.8%) and the placed
+top (50.0%) are inside it. The check is run on the legalized placement
+and on the routed layout, and a database between the clock tree and detailed
+routing is not one of its inputs. For example, in run ``top-route-4``, in the
+outline before the unit plan, the top was placed at 54.2% and routed at 60.8%, a
+growth of 1.122 between the two. Both bands reject these figures, the placed one
+already at placement.

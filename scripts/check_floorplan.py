@@ -20,7 +20,10 @@ import scan_trace  # noqa: E402
 import unit_plan  # noqa: E402
 
 
-UTILIZATION_BAND = (0.50, 0.58)
+# Band of a routed layout, and the growth from placement to routing that gives a placed one's
+# (Csardas-SFD specification, Floorplan, Cell growth and the utilization band)
+UTILIZATION_BAND = (0.535, 0.576)
+GROWTH_AFTER_PLACEMENT = (1.085, 1.134)
 CHANNEL_MAX_UM = 40.0
 SRAM_HALO_UM = 10.0
 SRAM_PREFIX = "RM_IHPSG13_"
@@ -196,8 +199,8 @@ def check_settings(check, level, settings, block):
         check.ok(item, f"MAX_ROUTING_LAYER {expected}, highest signal wire on {highest.getName()}")
 
 
-def check_utilization(check, level, block, srams, partitions, cells):
-    item = "utilization"
+def utilization(level, block, srams, partitions, cells):
+    """Cell area and the region's area in um2."""
     core = box_um(block, block.getCoreArea())
     removed = [clip(grow(box_um(block, inst.getBBox()), SRAM_HALO_UM), core) for inst in srams]
     if level == "top":
@@ -206,13 +209,30 @@ def check_utilization(check, level, block, srams, partitions, cells):
                     if not blockage.isSoft()]
     region = area(core) - union_area(removed)
     cell_area = sum(area(box_um(block, inst.getBBox())) for inst in cells)
+    return cell_area, region
+
+
+def is_routed(block):
+    return any(net.getWire() is not None for net in block.getNets()
+               if net.getSigType() not in ("POWER", "GROUND"))
+
+
+def check_utilization(check, level, block, srams, partitions, cells):
+    item = "utilization"
+    cell_area, region = utilization(level, block, srams, partitions, cells)
     if region <= 0:
         check.fail(item, "the region has no area")
         return
     value = cell_area / region
+
+    # Before routing the clock tree, hold buffers and later repairs are still to come
     low, high = UTILIZATION_BAND
+    stage = "routed"
+    if not is_routed(block):
+        low, high = low / GROWTH_AFTER_PLACEMENT[1], high / GROWTH_AFTER_PLACEMENT[0]
+        stage = "placed"
     message = (f"{cell_area:.0f} um2 of cells in {region:.0f} um2 of region, {value:.1%} "
-               f"(band {low:.0%} to {high:.0%})")
+               f"(band {low:.1%} to {high:.1%}, {stage})")
     if low <= value <= high:
         check.ok(item, message)
     else:

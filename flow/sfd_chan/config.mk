@@ -12,8 +12,8 @@ export SFD_SDC = $(SDC_FILE)
 # The outline, SRAM placement, halos and pins come from flow/floorplan/chan_floorplan.py.
 export FLOORPLAN_DEF = $(WORK_HOME)/floorplan/sfd_chan.def
 export FLOORPLAN_UTILIZATION = 0.54
-# Repair, clock-tree and hold buffers added 35% to the synthesized cell area by global route.
-# Scan flops are not counted yet.
+# Scan, tie, repair, clock-tree and hold cells; the growth measured on the routed layouts is derived
+# in the specification (Cell growth and the utilization band)
 export FLOORPLAN_CELL_GROWTH = 1.35
 export FLOORPLAN_SRAM_HALO = 10
 export FLOORPLAN_SRAM_CHANNEL = 80
