@@ -147,3 +147,6 @@ top-clean:
 include mk/verify.mk
 include mk/sta.mk
 include mk/checks.mk
+
+# Documents
+include mk/docs.mk

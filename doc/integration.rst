@@ -6,9 +6,46 @@ Csardas-SFD is delivered as one hardened block, ``sfd_top``, with its four
 eight receive channels and the reference channel from the converters on its west
 edge, streams range profiles on AXI4-Stream from its east edge, and is programmed
 over AXI4-Lite and tested through its own TAP from its north edge. Its ports and
-registers are specified in the interface document and its design in the
-specification. The notes below add what the chip team needs to place, time, power
-and test it.
+registers are specified in the interface document (Csardas-SFD interface) and its
+design in the specification (Csardas-SFD specification). The notes below add what
+the chip team needs to place, time, power and test it, with pin positions and
+figures taken from the layout.
+
+Pins
+----
+
+The pin table is written from the top's final DEF by ``scripts/pin_table.py``
+(``make pin-table``), and ``make pin-table-check`` fails when the table in these
+notes differs from what that DEF gives. The table below comes from the routed top of
+run ``top-route-5`` after its ECO stage. The signal pins of run ``top-route-6`` are
+the same.
+
+Every signal pin is a 0.2 um wide rectangle that runs 1.0 um in from the die edge,
+and the table gives its centre. The front-end and AXI4-Stream pins sit 0.42 um apart
+on Metal3 and Metal5 in turn, so each layer has a pin on every second track. The
+north pins are on Metal4, 6.24 um apart, and five pitches separate the last pin of
+one group from the first of the next (AXI4-Lite, TAP, clock and reset, scan). No
+signal pin is on the south edge.
+
+A bus whose bits stand next to each other at one pitch takes one row, listed from
+the bit at the first coordinate to the bit at the last. For example,
+``fe_rx_data[111:0]`` has bit 111 at y = 1205.400 um and bit 0 at y = 1158.780 um,
+and ``s_axil_araddr[0:11]`` has bit 0 at its west end. Where two layers are named,
+the first is that of the first bit and the two alternate from there.
+
+The west edge holds only the front-end ports, 162 pins at the middle of the west
+arm, where ``fe_io`` holds their registers. From north to south they run
+``fe_tx_sel``, ``fe_synth_word``, ``fe_synth_load``, ``fe_rx_data`` and
+``fe_ref_data``, each bus from its highest bit down and with no gap between buses.
+Receive channel r is ``fe_rx_data[14r+13:14r]``, so channel 7 is the northernmost and
+the reference channel lies south of channel 0. The floorplan generator places the
+ports of each edge in the order of their names and bits, from south to north. The
+order planned earlier had the reference channel north of the receive channels and
+the load pulse north of the tuning word, and the table replaces it.
+
+.. include:: generated/pins.rst
+   :start-after: .. pins: signal
+   :end-before: .. end: signal
 
 Clocks
 ------
@@ -16,7 +53,8 @@ Clocks
 ``clk`` enters on the north edge at the spine and is rooted at the spine centre.
 Each partition builds its own tree from its ``clk`` pin. The AXI4-Lite clock
 ``axil_clk`` is ``clk`` gated by ``axil_clk_en``, and ``tck`` is the TAP's own
-clock, asynchronous to ``clk``. Scan shift and capture run ``clk`` at 25 MHz.
+clock, asynchronous to ``clk``, at up to 10 MHz. Scan shift and capture run ``clk``
+at 25 MHz.
 
 The SoC drives ``axil_clk_en`` from a register on its own ``clk``, high in every
 second cycle, and uses the same enable for its own 60 MHz clock gate. Inside the
@@ -35,20 +73,30 @@ Port budgets count from the mean clock arrival at the block's registers, at each
 corner. The block's Liberty views carry the real arcs from the ``clk`` pin, tree
 latency included, so the SoC's own timing checks the boundary directly. The budgets
 below hold as long as the SoC's clock reaches its port registers close to the
-block's mean arrival.
+block's mean arrival. In run ``top-route-5`` that mean is 3.20 ns after the ``clk``
+pin at the slow corner, with the top's registers from 2.72 to 3.98 ns, and 1.42 ns
+at the fast corner (``make clock-report``).
 
 Resets
 ------
 
-There are three active-low reset ports, one for each clock domain: ``rst_n`` for
-``clk``, ``axil_rst_n`` for ``axil_clk`` and ``trst_n`` for ``tck``. Each may be
+There are three active-low reset ports, one for each clock domain. Each may be
 asserted at any time, alone or with the others, and is released synchronously
-inside the block. The specification's Resets section gives each one's minimum
-length and what a reset of one domain alone does. The SoC's reset controller must
-keep to the following:
+inside the block. The specification's Resets section says what a reset of one
+domain alone does. Each must be held for at least the length below with its clock
+running. The top testbench tests each reset at this length.
 
-* Hold each reset for at least its minimum length with its clock running. The
-  length of ``axil_rst_n`` counts ``axil_clk`` cycles, so ``axil_clk_en`` must
+==============  ==========  ======================  ==========================
+Port            Domain      Minimum length          At 120 MHz and 10 MHz
+==============  ==========  ======================  ==========================
+``rst_n``       ``clk``     8 ``clk`` cycles        66.7 ns
+``axil_rst_n``  ``axil``    8 ``axil_clk`` cycles   133.3 ns
+``trst_n``      ``tck``     4 ``tck`` cycles        400 ns
+==============  ==========  ======================  ==========================
+
+The SoC's reset controller must also keep to the following.
+
+* The length of ``axil_rst_n`` counts ``axil_clk`` cycles, so ``axil_clk_en`` must
   toggle meanwhile.
 * Hold ``tms`` high while ``trst_n`` rises. The TAP stays in Test-Logic-Reset for
   the first two rising ``tck`` edges after release and follows ``tms`` from the
@@ -64,64 +112,211 @@ Port timing
 -----------
 
 A budget is the time spent outside the block, set as an input or output delay
-against the clock named. Hold is checked with a minimum external delay of 0 ns on
-every port.
+against the clock named. The SoC must meet each one with its own paths. An input
+must arrive within its input delay of the clock edge, and the SoC's path from an
+output to its register, setup included, must fit in the output delay. Hold is
+checked with a minimum external delay of 0 ns on every port.
 
-================  ====================================  ============  ===========  ===========
-Interface         Ports                                 Clock         Input delay  Output delay
-================  ====================================  ============  ===========  ===========
-Front end         ``fe_``                               ``clk``       5.4 ns       5.4 ns
-AXI4-Stream       ``m_axis_``                           ``clk``       3.7 ns       3.7 ns
-AXI4-Lite         ``s_axil_``                           ``axil_clk``  7.5 ns       7.5 ns
-TAP               ``tms``, ``tdi`` in, ``tdo`` out      ``tck``       45% of TCK   45% of TCK
-Clock phase       ``axil_clk_en``                       ``clk``       3.0 ns
-================  ====================================  ============  ===========  ===========
+================  ======================================  ============  ===========  ============
+Interface         Ports                                   Clock         Input delay  Output delay
+================  ======================================  ============  ===========  ============
+Front end         ``fe_``                                 ``clk``       5.4 ns       5.4 ns
+AXI4-Stream       ``m_axis_``                             ``clk``       3.7 ns       3.7 ns
+AXI4-Lite         ``s_axil_``                             ``axil_clk``  7.5 ns       7.5 ns
+TAP               ``tms``, ``tdi`` in, ``tdo`` out        ``tck``       45% of TCK   45% of TCK
+Clock phase       ``axil_clk_en``                         ``clk``       3.0 ns
+Scan              ``scan_en``, ``scan_in``, ``scan_out``  ``clk`` at    5.0 ns       5.0 ns in
+                                                          25 MHz                     shift
+================  ======================================  ============  ===========  ============
 
 Every clock carries an uncertainty of 250 ps for setup and 50 ps for hold, and
 every cell and net is derated by 5% early and late for on-chip variation. The
 front-end budget leaves about 2.7 ns inside the block at the slow corner, because
 the converters and the synthesizer control sit across the die with no retiming.
-
-Front-end pin order
--------------------
-
-The front-end ports sit on the west edge at the west end of the west arm, where
-``fe_io`` holds their registers. There are 162 of them, 126 sample inputs and 36
-control outputs. The planned order runs from north to south as below, with the bits
-of each bus in descending order. The final order is written by the pin placement
-script in ``flow/floorplan`` and listed in the hand-off, and it replaces this
-table.
-
-=====  ===================================================  =====  ===
-Order  Bus                                                  Bits   Dir
-=====  ===================================================  =====  ===
-1      ``fe_tx_sel``                                        3      out
-2      ``fe_synth_load``                                    1      out
-3      ``fe_synth_word``                                    32     out
-4      ``fe_ref_data``                                      14     in
-5      ``fe_rx_data``, channel 0 to 7 (``[14r+13:14r]``)    112    in
-=====  ===================================================  =====  ===
+The block is timed with every input driven by an ``sg13g2_buf_4`` and every output
+loaded with 10 fF. The reset ports are asynchronous. Inside, each reaches its
+synchronizer within one ``clk`` period, or one scan period in the scan modes, so the
+SoC needs to meet only the minimum lengths.
 
 Power
 -----
 
 Power enters through five taps per rail on the north edge and five on the south
-edge, which feed TopMetal2 straps that run east to west across the block. Each tap
-is a 30 um TopMetal2 spur from the die edge across its rail's first four straps,
-with its pin over the spur's end and the first strap (review finding P10). The
-layout of run ``top-route-5`` still has the earlier taps, the ends of TopMetal1
-straps with their pins on TopMetal1. The
+edge, which feed TopMetal2 straps that run east to west across the block. The
 partitions carry their own grids on Metal5 and TopMetal1, with supply pins on
-TopMetal1, which the top joins from TopMetal2. Where the chip grid meets the
-taps, TopMetal2 lines wider than 5 um must keep 5 um apart if they run side by side
-for more than 50 um (the kit's rule TM2.bR).
+TopMetal1, which the top joins from TopMetal2.
+
+In the flow as it stands (run ``top-route-6``) each tap is a 30 um wide TopMetal2
+spur from the die edge across its rail's first four straps, with its pin over the
+spur's end and the first strap (review finding P10). Each VSS tap stands 40 um east
+of a VDD tap, so the spurs of a pair are 10 um apart. In that run's DEF the taps
+are these.
+
+=====  =====  ==================================================  ================
+Net    Edge   Tap centres, x (um)                                 Pin (um)
+=====  =====  ==================================================  ================
+VDD    north  1374.640, 1624.630, 1760.300, 1895.970, 2145.980    30.000 x 50.060
+VDD    south  1374.640, 1624.630, 1760.300, 1895.970, 2145.980    30.000 x 63.780
+VSS    north  1414.640, 1664.630, 1800.300, 1935.970, 2185.980    30.000 x 20.060
+VSS    south  1414.640, 1664.630, 1800.300, 1935.970, 2185.980    30.000 x 33.780
+=====  =====  ==================================================  ================
+
+The layout of run ``top-route-5``, which the pin table comes from, still has the
+earlier taps, the ends of TopMetal1 straps with their pins on TopMetal1.
+
+.. include:: generated/pins.rst
+   :start-after: .. pins: supply
+   :end-before: .. end: supply
+
+Where the chip grid meets the taps, TopMetal2 lines wider than 5 um must keep 5 um
+apart if they run side by side for more than 50 um (the kit's rule TM2.bR). The
+block's own closest such pair is 10.000 um apart in run ``top-route-6``
+(``scripts/check_tm2_spacing.py`` on its GDS).
 
 The static IR drop limit is 2% of the supply at 1.25 times the heavier workload,
 which is 1.6% at that workload's own power. Since the drops of the levels add, it is
 shared as 1.0% for the top and 0.6% for each partition. The heavier workload is the
 larger of a full-rate sweep with the IFFT running and BIST on all 20 SRAMs at once,
 and both are measured. The drop is measured from the taps, so the chip grid's own
-drop up to them comes on top.
+drop up to them comes on top. The figures are estimates, since power is computed at
+the typical corner only, with SRAM power from the macro's typical Liberty and
+activity from a simulation without cell delays.
+
+==========================  ===============  ========  ========  ========  ================
+Workload                    Level and taps   Power     VDD drop  VSS drop  Run
+==========================  ===============  ========  ========  ========  ================
+BIST of all 20 SRAMs        Top, TopMetal2   530.3 mW  0.661%    0.781%    ``top-route-6``
+Full-rate sweep             Top, TopMetal2   open      open      open
+BIST of all 20 SRAMs        Top, TopMetal1   529.1 mW  5.11%     4.84%     ``top-route-5``
+Full-rate sweep             Top, TopMetal1   526.0 mW  5.23%     4.96%     ``top-route-5``
+BIST of all 20 SRAMs        Partition        99.0 mW   0.087%    0.074%    ``chan-route-3``
+Full-rate sweep             Partition        30.5 mW   0.077%    0.064%    ``chan-route-2``
+==========================  ===============  ========  ========  ========  ================
+
+The top's figures count each partition at its BIST power of 99.0 mW, in the sweep
+too, which overstates the sweep. The sweep has not been run on the grid with
+TopMetal2 taps, so its row is open. Under BIST the top with those taps and a
+partition together drop at most 0.75% on VDD and 0.86% on VSS, within the 1.6%.
+
+Test access
+-----------
+
+The TAP follows IEEE 1149.1 with the instructions, codes and register lengths of the
+interface document's TAP section. The manufacturer field of IDCODE is left for the
+SoC, so it reads zero as delivered.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each of the 20 SRAMs has its own March C- engine, which runs on ``clk`` at 120 MHz.
+Bit i of MBIST_CTRL launches the engine of macro i, and bits i and 20 + i of
+MBIST_STAT are its ``done`` and ``fail``. The specification's Memory BIST section
+maps the bits to macros. The table adds where each macro is in the netlist and the
+layout.
+
+==========  ===================================  ==============================================
+Bits        Macro instance                       Place in the layout
+==========  ===================================  ==============================================
+0, 1        ``u_ifft/u_sram0/u_macro``,          North pair in the spine, west and east
+            ``u_ifft/u_sram1/u_macro``
+2, 3        ``u_ifft/u_sram2/u_macro``,          South pair in the spine, west and east
+            ``u_ifft/u_sram3/u_macro``
+4 + 4n + j  ``u_chan<n>/u_sram<j>/u_macro``      Partition n (0 north-west, 1 north-east,
+                                                 2 south-west, 3 south-east), SRAM j counted
+                                                 from the die edge toward the spine
+==========  ===================================  ==============================================
+
+The RTL (``tap``, ``mbist_ctl``, ``mbist_march``) adds these rules to the
+interface's TAP table.
+
+* An Update-DR of MBIST_CTRL launches every macro whose bit is 1 and leaves the
+  others and their status alone. Every DR scan with MBIST_CTRL selected ends in such
+  a launch, and since Capture-DR loads the mask written last, a scan with no shift
+  launches that mask again. Select another instruction before further DR scans.
+* The launch crosses into ``clk`` by a four-phase handshake of about four ``tck``
+  cycles, and a launch written meanwhile is merged into the next one.
+* ``done`` and ``fail`` hold until the macro's next launch. Only ``rst_n`` clears
+  them, as the specification's Resets section states.
+* An engine takes 5,161 ``clk`` cycles from its start pulse to ``done`` (43.0 us at
+  120 MHz). These cover the hand-over of the macro from its functional port, the
+  5,120 operations of March C-, the read latency, and the 34 cycles by which
+  ``done`` follows the last compare. A partition's engine starts and reports through
+  its port registers, which add one cycle each way.
+* ``done`` and ``fail`` reach ``tck`` through two-stage synchronizers. Because
+  ``fail`` settles 34 ``clk`` cycles before ``done`` rises, a capture that shows
+  ``done`` also shows the final ``fail`` (review finding S7), and one capture is
+  enough.
+
+With ``tck`` at 10 MHz, a macro's ``done`` therefore shows in MBIST_STAT about 435
+``tck`` cycles after the Update-DR that launched it. All 20 engines run at once
+when launched together, so the wait is the same for one macro or for all.
+What a launch does to a macro in use is in the interface document's Where requests
+meet section.
+
+Worked example
+~~~~~~~~~~~~~~
+
+We test ``u_chan1/u_sram2/u_macro`` (bit 10) and then all 20 macros, starting with
+the TAP in Run-Test/Idle after ``trst_n`` and ``rst_n``, ``clk`` at 120 MHz and
+``tck`` at 10 MHz. An IR scan from Run-Test/Idle is ``tms`` 1, 1, 0, 0, then four
+shifts with ``tms`` high on the last, then ``tms`` 1, 0, so 10 ``tck`` cycles. A DR
+scan of n bits is ``tms`` 1, 0, 0, then n shifts with ``tms`` high on the last, then
+1, 0, so n + 5 cycles. Values are written most significant bit first and shifted
+least significant bit first.
+
+====  ==================  ==================  ======  ========================================
+Step  Scan                ``tdi``             Cycles  ``tdo``
+====  ==================  ==================  ======  ========================================
+1     IR                  0011 (MBIST_CTRL)   10      0001, the IR capture
+2     DR, 20 bits         0x00400             25      0x00000, the mask written last
+3     Run-Test/Idle       0                   440
+4     IR                  0100 (MBIST_STAT)   10      0001
+5     DR, 40 bits         0                   45      0x0000000400
+====  ==================  ==================  ======  ========================================
+
+The Update-DR of step 2 launches the engine. Step 5 reads bit 10 (``done``) set and
+bit 30 (``fail``) clear, so the macro passed. With a fault it would read
+0x0040000400. Instead of the fixed wait of step 3, step 5 can be repeated until bit
+10 is set. A DR scan of only 20 bits reads the ``done`` half in 25 cycles, which is
+harmless because MBIST_STAT has no update.
+
+For all 20 macros step 2 shifts 0xFFFFF, and step 5 reads 0x00000FFFFF when every
+macro passes. The ``fail`` half names the macros that failed. For example, faults in
+``u_ifft/u_sram2``, ``u_chan0/u_sram0``, ``u_chan1/u_sram1``, ``u_chan2/u_sram2`` and
+``u_chan3/u_sram3`` read 0x84214FFFFF. These values follow from the RTL, and the top
+testbench's BIST run (``+test=bist``) launches the macros this way and checks both
+readings. BIST of all 20 SRAMs is the block's heavier workload (see Power).
+
+Scan
+~~~~
+
+Scan has 20 chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted under
+``scan_en`` and captured on ``clk`` at 25 MHz for stuck-at patterns. Chains 0 to 3
+hold only the top's registers. Chain 4 + 4n + j starts with a segment of the top's
+registers and continues through chain j of ``u_chan<n>``. In run ``top-route-5``
+chains 0 to 10 are 751 flip-flops long and chains 11 to 19 are 750, from partition
+chains of 520, 519, 519 and 519 and top segments of 230 to 232, so a load takes 751
+shift cycles (30.0 us at 25 MHz). A lockup latch sits at each of the 16 crossings
+into a partition and before every ``scan_out``. Every ``scan_out`` bit is low while
+``scan_en`` is low. The TAP's own registers are not scanned, so ``test_mode`` holds
+through shift and capture.
+
+A test program runs in this order.
+
+1. Power up with every reset asserted for its minimum length, ``clk`` at 120 MHz and
+   ``axil_clk_en`` toggling.
+2. Read IDCODE, which Test-Logic-Reset selects, to check the TAP connection.
+3. Run memory BIST as in the worked example. It runs with ``test_mode`` low, and we
+   put it first because scan leaves the registers in an arbitrary state.
+4. Write 1 to SCAN_MODE (IR 0010, a 1-bit DR). ``test_mode`` rises at Update-DR,
+   opens every clock gate and bypasses every reset synchronizer. From here on keep
+   ``trst_n`` high and the TAP out of Test-Logic-Reset, which clears ``test_mode``.
+5. Run ``clk`` at 25 MHz and apply the patterns: ``scan_en`` high for 751 shift
+   cycles, then low for the capture. The tester drives ``rst_n`` and ``axil_rst_n``
+   as test inputs, since they reach the registers directly.
+6. Leave scan by writing 0 to SCAN_MODE or by a TAP reset, return ``clk`` to
+   120 MHz, and assert ``rst_n`` and ``axil_rst_n`` for their minimum lengths before
+   functional use.
 
 Hand-off views
 --------------
@@ -151,44 +346,41 @@ SDC         Constraints of ``sfd_top`` for each mode (``func``, ``scan_shift``,
 Databases   OpenROAD databases of ``sfd_top`` and ``sfd_chan``
 ==========  ============================================================================
 
-The TAP and BIST register map is in the interface document, and the front-end pin
-order is listed with the views.
+The TAP and BIST register map is the interface document's, with the additions
+above, and ``make pin-table-check`` holds the pin table to the top's final DEF.
 
-Test access
------------
+What was run
+------------
 
-The TAP follows IEEE 1149.1 with the instructions in the interface's TAP table. The
-manufacturer field of IDCODE is left for the SoC, so it reads zero as delivered.
+The block is not signed off. The partition is, on its ECO variant (run
+``chan-route-3``). The top's last full sign-off is of the ECO variant of run
+``top-route-5``, which ends SIGNOFF OPEN. Its results that bear on integration are
+these, each an open item in ``signoff/pending`` unless it passes.
 
-Scan has 20 chains, from ``scan_in`` to ``scan_out`` under ``scan_en``, shifted and
-captured at 25 MHz on ``clk`` for stuck-at patterns. Writing 1 to SCAN_MODE through
-the TAP raises ``test_mode``, which opens every clock gate and bypasses every reset
-synchronizer. The TAP's own registers are not scanned, so ``test_mode`` holds through
-shift and capture. Each partition holds four chains, each led by a segment of the
-top's registers, and the top has four chains of its own, all within 5% of the
-longest. A lockup latch sits wherever a chain passes from one clock tree to another.
-The chain lengths come from the stitching run. Every ``scan_out`` bit is low while
-``scan_en`` is low.
+===================================  ==================================================
+Item                                 Result in run ``top-route-5``
+===================================  ==================================================
+Setup, slow, ``func`` and ``mbist``  -0.135 ns on 3 endpoints in ``u_fetch``
+Output setup, scan modes             -0.355 ns, ``axil_rst_n`` to ``s_axil_arready``
+Hold, every mode and corner          +0.005 ns
+Hold, both levels flat, fast         -0.016 ns on 4 endpoints
+Clock skew at the register bus       0.674 ns, 47 of the 100 AXI4-Lite port registers
+                                     over 0.5 ns
+DRC, LVS, routing, equivalence       Pass
+Scan chains, shift simulation        Pass (``make top-final-checks``)
+Pin table                            Matches the DEF (``make pin-table-check``)
+===================================  ==================================================
 
-Each of the 20 SRAMs has its own March C- engine, launched by its bit of MBIST_CTRL
-and read through its ``done`` and ``fail`` bits in MBIST_STAT. The bit map is in the
-specification's Memory BIST section. Any set of macros can run at once, all 20
-included. Poll MBIST_STAT until every launched ``done`` bit is set, then capture it
-once more and take the ``fail`` bits from that capture. BIST destroys the contents
-of the macros it tests, so the sweep or profile that meets it carries undefined
-data, and a core reset stops every engine and clears its status.
+Memory BIST passes in the top testbench on the RTL and in every gate-level run of
+the synthesized and final netlists of ``top-route-5``. Those runs use the project's
+own model of the SRAM macro (``tb/models/sram_fault_model.sv``), so they show the
+engines, the hand-over and the TAP path, and not the macro itself. The power and
+drop figures are estimates, as stated under Power.
 
-What is not done yet
---------------------
-
-The block is not signed off. The figures in these notes are the specification's
-limits or estimates. Measured figures, such as clock latency, power, IR drop,
-utilization, chain lengths and slack, come from the runs recorded in ``runs/``, and
-none is quoted here before a run gives it. The block will be signed off once
-``make signoff`` has rebuilt every level from a clean checkout and both
-``signoff run signoff/sfd_chan.toml`` and ``signoff run signoff/sfd_top.toml`` end
-with SIGNOFF PASS, with the project's own scripts passing too. Until then each miss
-stands in ``signoff/pending`` with its figure.
+The layout of run ``top-route-6``, with the TopMetal2 taps, has been routed to no
+violation and had its drop under BIST and its TopMetal2 spacing measured. Its ECO
+stage, timing, DRC, LVS and the drop of the sweep have not been run. The top's own
+LEF and Liberty views are not written yet.
 
 The findings of the design review that reach the ports, on the ``axil_clk_en``
 budget (S1), the AXI4-Lite reset and the registers it clears (S3 to S5) and the
