@@ -1,7 +1,10 @@
 # Csardas-SFD
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Thread counts are pinned, since a run repeats exactly only at a fixed count. The partition's
+# flow runs alone; the top's flow runs beside the partition's sign-off run (make signoff).
+CHAN_CORES ?= 12
+TOP_CORES ?= 12
 BUILD := $(CURDIR)/build
 
 .PHONY: help
@@ -15,7 +18,11 @@ help:
 # ECO stage: the sign-off command extracts the routed database of the base variant, and
 # flow/common/eco.tcl repairs on those parasitics into the eco variant, which is signed off.
 # Arguments: base results, eco results, sign-off configuration, level, flow command.
+# The stage ends in eco.done, so a stopped make signoff resumes after it and a new routed
+# database or ECO script runs it again.
+ECO_SCRIPTS = flow/common/eco.tcl flow/common/antenna_repair.tcl
 define eco_stage
+	rm -f $(2)/eco.done
 	mkdir -p $(2)
 	cp $(1)/6_final.odb $(2)/6_0_eco_in.odb
 	cp $(1)/6_final.sdc $(2)/6_0_eco_in.sdc
@@ -23,12 +30,13 @@ define eco_stage
 	$(SIGNOFF) run $(3) -D variant=base -j $(SIGNOFF_CORES) --only parasitics --out $(BUILD)/eco_parasitics/$(4)
 	$(5) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(BUILD)/eco_parasitics/$(4)/parasitics
 	$(5) do-6_final.sdc do-6_report do-gds
+	touch $(2)/eco.done
 endef
 
 # OpenROAD-flow-scripts runs each level with its config.mk and keeps its work in build/LEVEL.
 # The floorplan generators write the DEF that the flow's floorplan step starts from.
 
-ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(NUM_CORES)
+ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory
 PLATFORM_COPY = $(BUILD)/flow/platform/setup.done
 FLOORPLAN_SOURCES = flow/floorplan/floorplan_db.py
 
@@ -39,7 +47,7 @@ $(PLATFORM_COPY): flow/common/setup_platform.sh
 # sfd_chan
 CHAN_CONFIG ?= $(CURDIR)/flow/sfd_chan/config.mk
 CHAN_WORK ?= $(BUILD)/sfd_chan
-CHAN_ORFS = $(ORFS) DESIGN_CONFIG=$(CHAN_CONFIG) WORK_HOME=$(CHAN_WORK)
+CHAN_ORFS = $(ORFS) NUM_CORES=$(CHAN_CORES) DESIGN_CONFIG=$(CHAN_CONFIG) WORK_HOME=$(CHAN_WORK)
 CHAN_RESULTS = $(CHAN_WORK)/results/ihp-sg13g2/sfd_chan/base
 CHAN_DEF = $(CHAN_WORK)/floorplan/sfd_chan.def
 
@@ -83,23 +91,31 @@ CHAN_ECO = $(CHAN_WORK)/results/ihp-sg13g2/sfd_chan/eco
 CHAN_ECO_ORFS = $(CHAN_ORFS) FLOW_VARIANT=eco
 
 chan-eco: chan-finish
+	$(MAKE) --no-print-directory $(CHAN_ECO)/eco.done
+
+$(CHAN_ECO)/eco.done: $(CHAN_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(call eco_stage,$(CHAN_RESULTS),$(CHAN_ECO),signoff/sfd_chan.toml,sfd_chan,$(CHAN_ECO_ORFS))
 
 # Each corner's timing view in a session of its own, so that the fast view keeps the fast clock-to-output
 CHAN_VIEW_PARASITICS = $(BUILD)/view_parasitics/sfd_chan
 
 chan-abstract: chan-eco
+	$(MAKE) --no-print-directory $(CHAN_ECO)/views.done
+
+$(CHAN_ECO)/views.done: $(CHAN_ECO)/eco.done flow/common/write_views.tcl
+	rm -f $@
 	$(SIGNOFF) run signoff/sfd_chan.toml -j $(SIGNOFF_CORES) --only parasitics --out $(CHAN_VIEW_PARASITICS)
 	for corner in fast typ slow; do \
 	  $(CHAN_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=generate_views_$$corner \
 	    CORNERS=$$corner VIEW_SPEF_DIR=$(CHAN_VIEW_PARASITICS)/parasitics || exit 1; \
 	done
+	touch $@
 
 # sfd_top
 TOP_CONFIG ?= $(CURDIR)/flow/sfd_top/config.mk
 TOP_WORK ?= $(BUILD)/sfd_top
 CHAN_VIEWS ?= $(CHAN_ECO)
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CHAN_RESULTS=$(CHAN_VIEWS)
+TOP_ORFS = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CHAN_RESULTS=$(CHAN_VIEWS)
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sfd_top/base
 TOP_DEF = $(TOP_WORK)/floorplan/sfd_top.def
 
@@ -136,6 +152,9 @@ top-finish: top-route
 TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/sfd_top/eco
 
 top-eco: top-finish
+	$(MAKE) --no-print-directory $(TOP_ECO)/eco.done
+
+$(TOP_ECO)/eco.done: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO),signoff/sfd_top.toml,sfd_top,$(TOP_ORFS) FLOW_VARIANT=eco)
 
 top-clean:

@@ -50,17 +50,39 @@ ci:
 	scripts/ci_steps.sh
 
 # Sign-off from a clean checkout: both levels to GDS through their ECO stage, the partition's
-# timing views, the sign-off command at both levels, then the project's own checks
-.PHONY: signoff signoff-chan signoff-top power-workloads
+# timing views, the sign-off command at both levels, then the project's own checks.
+# The partition's sign-off run and checks go beside the top's flow, which needs only its views;
+# the top's checks go beside each other once the top is signed off. Each part's log is in
+# build/logs, and the verdict waits for every part. Both sign-off runs write their figures to
+# runs/signoff.csv.
+CHAN_SIGNOFF_CORES ?= 3
+TOP_SIGNOFF_CORES ?= 14
+LOGS := $(BUILD)/logs
+.PHONY: signoff signoff-chan signoff-top signoff-top-run power-workloads
 
-signoff: signoff-chan signoff-top
-	$(MAKE) --no-print-directory chan-final-checks top-final-checks flat-timing clock-report power-workloads
+# $(call side_by_side,TARGETS...) runs each make target in the background with its own log
+side_by_side = mkdir -p $(LOGS); pids=""; for target in $(1); do \
+	  ( start=$$(date +%s); $(MAKE) --no-print-directory -j1 $$target > $(LOGS)/$$target.log 2>&1; status=$$?; \
+	    echo "$$target exit $$status, $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/wall.txt; exit $$status ) & \
+	  pids="$$pids $$!"; done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; exit $$failed
+
+signoff:
+	@mkdir -p $(LOGS); date -u +"signoff start %FT%TZ $$(git rev-parse --short HEAD)" | tee -a $(LOGS)/wall.txt
+	$(MAKE) --no-print-directory chan-abstract
+	-@$(call side_by_side,signoff-chan chan-final-checks top-eco)
+	$(MAKE) --no-print-directory signoff-top-run
+	-@$(call side_by_side,top-final-checks flat-timing clock-report power-workloads pin-table-check)
+	@date -u +"signoff end %FT%TZ" | tee -a $(LOGS)/wall.txt
+	@awk '/^signoff start/ { failed = 0 } / exit [1-9]/ { failed = 1; print "FAIL " $$0 } END { exit failed }' $(LOGS)/wall.txt
 
 signoff-chan: chan-abstract
-	$(SIGNOFF) run signoff/sfd_chan.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/sfd_chan.toml -j $(CHAN_SIGNOFF_CORES) --record
 
 signoff-top: signoff-chan top-eco
-	$(SIGNOFF) run signoff/sfd_top.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory signoff-top-run
+
+signoff-top-run:
+	$(SIGNOFF) run signoff/sfd_top.toml -j $(TOP_SIGNOFF_CORES) --record
 
 # Power and drop of both workloads at the top; the sign-off runs use the heavier one
 power-workloads:

@@ -30,12 +30,12 @@ function_lane() {
 }
 
 flow_lane() {
-  step chan-place make --no-print-directory chan-place NUM_CORES=6
-  step chan-placed-checks make --no-print-directory chan-place-check NUM_CORES=6
+  step chan-place make --no-print-directory chan-place CHAN_CORES=6
+  step chan-placed-checks make --no-print-directory chan-place-check CHAN_CORES=6
   step chan-floorplan-check make --no-print-directory floorplan-check
   step early-chan make --no-print-directory early-chan SIGNOFF_CORES=6
-  step chan-views make --no-print-directory chan-place-views NUM_CORES=6
-  step top-synth make --no-print-directory top-synth NUM_CORES=6 CHAN_VIEWS="$PWD/build/sfd_chan/results/ihp-sg13g2/sfd_chan/base"
+  step chan-views make --no-print-directory chan-place-views CHAN_CORES=6
+  step top-synth make --no-print-directory top-synth TOP_CORES=6 CHAN_VIEWS="$PWD/build/sfd_chan/results/ihp-sg13g2/sfd_chan/base"
   step early-top make --no-print-directory early-top SIGNOFF_CORES=6
 }
 

@@ -6,15 +6,22 @@
 # is clocked 0.6 to 1.2 ns early from its own gate branch, which the read path needs and
 # which takes most of the SRAM inputs' hold requirement away (finding R9), and a partition's
 # registers come out near the top's. delay_buffer_derate 0 did not stop the chains.
+# The buffers go by object: remove_buffers finds no name with escaped brackets (one chain in a
+# window byte gate stayed in), and strips every buffer when given none.
 set delay_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {(^|/)delaybuf_[0-9]+_} [$inst getName]]} {
-    lappend delay_buffers [$inst getName]
+    lappend delay_buffers [get_cells [$inst getName]]
   }
 }
 puts "Clock delay buffers removed: [llength $delay_buffers]"
 if {[llength $delay_buffers] > 0} {
   remove_buffers {*}$delay_buffers
+}
+
+# The level's own clock tree steps
+if {[info exists ::env(CLOCK_TREE_TCL)] && $::env(CLOCK_TREE_TCL) ne ""} {
+  source $::env(CLOCK_TREE_TCL)
 }
 
 # Timing repair after the clock tree

@@ -40,13 +40,35 @@ export FLOORPLAN_PARTITION_HALO = 10
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dft/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/post_global_place.tcl
 export DFT_PARTITION_CHAINS = $(PROJECT_ROOT)/build/sfd_chan/reports/ihp-sg13g2/sfd_chan/base/scan_chains.json
+# The FFT SRAMs' constant inputs get their tie cells beside the pins (sram_input_buffers.tcl)
+export SRAM_TIES_AT_PINS = 1
 
 # Power grid
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/supply_taps.tcl
 
 # Clock tree
+# Each arm's registers get a clock net of their own before the tree is built.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/pre_cts.tcl
+# CTS_ARGS replaces CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so the fanout limit of 8 is repeated.
+# Buffers every 200 um: at 100 um the register tree was 20 to 21 buffers deep, most of them
+# single repeaters (2.3 ns at slow), and 300 or 400 um left it less even.
+# Branch points may fall over the partitions: kept out of them, they moved to the spine edges
+# and unbalanced the spine's tree (0.44 ns against 0.27). Detailed placement moves those buffers
+# out, 122 um at most.
+# Macro sinks (partition pins, gates) are grouped within 100 um only. The default of 4 within
+# 2,491 um drove partition pins 560 to 780 um apart from one buffer, and put four window byte
+# gates on each leaf.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 200 -no_obstruction_aware \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 100
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/common/post_cts.tcl
+# Early feeds, one buffer under the gates, long wires, register trees balanced to the gated ones
+export CLOCK_TREE_TCL = $(TOP_SCRIPTS)/clock_tree.tcl
+# The window read path (u_fetch window_index through the 128-entry mux in u_regs to weight) met
+# at global route and missed by 0.135 ns on the extracted parasitics after the ECO stage (run
+# top-route-5), so the top's setup repairs keep a margin of 0.2 ns
+export SETUP_SLACK_MARGIN = 0.2
 
 # Routing
 export MAX_ROUTING_LAYER = TopMetal1
@@ -56,10 +78,10 @@ export ECO_ROUTE_SETTINGS = $(TOP_SCRIPTS)/global_route_settings.tcl
 # (run top-route-3) and by none in the outline solved from the unit plan (run top-route-5).
 # Overflow stays allowed and is read from the congestion report.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Antenna repair at global route waited over 20 minutes on incremental global routes for its
-# first 200 diodes in the first outline, and the flow's repair after detailed routing routes the
-# whole top again (over an hour in run top-route-3, 1,244 violations left after 10 passes). The
-# top's antennas are repaired in the ECO stage instead, whose detailed route takes the timing
-# repairs at the same time.
+# Antennas are repaired at global route with a margin on the ratio (post_global_route.tcl), and
+# the ECO stage repairs what the detailed route leaves. The flow's own repairs stay off: its
+# repair at global route takes no margin, and its repair after detailed routing routes the whole
+# top again (over an hour in run top-route-3).
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -1,0 +1,21 @@
+# Antenna repair with a fallback for its own legalization, shared by the top's global route
+# and the ECO stage of both levels
+
+# The antenna repair legalizes its diodes itself, with every other cell held FIRM, and stops
+# (DPL-0036) where it finds no site within its default reach. At the top that was 2 or 3 diodes
+# of front-end input nets at the crowded west end of the arm (run top-route-4). The diodes are
+# inserted and connected by then, but the other cells stay FIRM, so their status is put back
+# before the diodes are legalized further away.
+proc repair_antennas_legalized {args} {
+  set status [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set status $inst [$inst getPlacementStatus]
+  }
+  if {[catch {repair_antennas {*}$args} message]} {
+    puts "Antenna repair stopped in its legalization: $message"
+    dict for {inst placement} $status {
+      $inst setPlacementStatus $placement
+    }
+    detailed_placement -max_displacement {1500 100}
+  }
+}
