@@ -169,3 +169,6 @@ include mk/checks.mk
 
 # Documents
 include mk/docs.mk
+
+# Hand-off views of both levels
+include mk/handoff.mk

@@ -71,7 +71,7 @@ signoff:
 	$(MAKE) --no-print-directory chan-abstract
 	-@$(call side_by_side,signoff-chan chan-final-checks top-eco)
 	$(MAKE) --no-print-directory signoff-top-run
-	-@$(call side_by_side,top-final-checks flat-timing clock-report power-workloads pin-table-check)
+	-@$(call side_by_side,top-final-checks flat-timing clock-report power-workloads pin-table-check handoff)
 	@date -u +"signoff end %FT%TZ" | tee -a $(LOGS)/wall.txt
 	@awk '/^signoff start/ { failed = 0 } / exit [1-9]/ { failed = 1; print "FAIL " $$0 } END { exit failed }' $(LOGS)/wall.txt
 
