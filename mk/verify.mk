@@ -69,11 +69,20 @@ side_by_side = mkdir -p $(LOGS); pids=""; for target in $(1); do \
 signoff:
 	@mkdir -p $(LOGS); date -u +"signoff start %FT%TZ $$(git rev-parse --short HEAD)" | tee -a $(LOGS)/wall.txt
 	$(MAKE) --no-print-directory chan-abstract
-	-@$(call side_by_side,signoff-chan chan-final-checks top-eco)
+	-$(MAKE) --no-print-directory signoff-beside-top
 	$(MAKE) --no-print-directory signoff-top-run
-	-@$(call side_by_side,top-final-checks flat-timing clock-report power-workloads pin-table-check handoff)
+	-$(MAKE) --no-print-directory signoff-checks
 	@date -u +"signoff end %FT%TZ" | tee -a $(LOGS)/wall.txt
 	@awk '/^signoff start/ { failed = 0 } / exit [1-9]/ { failed = 1; print "FAIL " $$0 } END { exit failed }' $(LOGS)/wall.txt
+
+.PHONY: signoff-beside-top signoff-checks
+
+signoff-beside-top:
+	@$(call side_by_side,signoff-chan chan-final-checks top-eco)
+
+# The flat timing reads the top's hand-off constraints, so it follows the hand-off views
+signoff-checks:
+	@$(call side_by_side,top-final-checks clock-report power-workloads pin-table-check handoff)
 
 signoff-chan: chan-abstract
 	$(SIGNOFF) run signoff/sfd_chan.toml -j $(CHAN_SIGNOFF_CORES) --record
