@@ -115,7 +115,10 @@ $(CHAN_ECO)/views.done: $(CHAN_ECO)/eco.done flow/common/write_views.tcl
 TOP_CONFIG ?= $(CURDIR)/flow/sfd_top/config.mk
 TOP_WORK ?= $(BUILD)/sfd_top
 CHAN_VIEWS ?= $(CHAN_ECO)
-TOP_ORFS = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CHAN_RESULTS=$(CHAN_VIEWS)
+# The detailed route's hook is given here, not in config.mk, whose change would start the top
+# again from its floorplan
+TOP_ORFS = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CHAN_RESULTS=$(CHAN_VIEWS) \
+  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/sfd_top/pre_detail_route.tcl GRT_OVERFLOW_LIMIT=20
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sfd_top/base
 TOP_DEF = $(TOP_WORK)/floorplan/sfd_top.def
 
