@@ -10,7 +10,8 @@ BUILD := $(CURDIR)/build
 .PHONY: help
 help:
 	@echo "Physical design: chan-synth chan-floorplan chan-place chan-cts chan-grt chan-route chan-finish chan-eco chan-abstract chan-clean"
-	@echo "                 top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-clean"
+	@echo "                 top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-eco top-clean"
+	@echo "Sign-off:        signoff (both levels from a clean checkout), handoff, flat-timing, clock-report"
 
 
 # Physical design

@@ -24,6 +24,7 @@ function_lane() {
   step unit-benches make --no-print-directory unit-test
   step floorplan-test make --no-print-directory floorplan-test
   step tm2-test make --no-print-directory tm2-test
+  step handoff-test make --no-print-directory handoff-test
   step lock signoff lock
   step signoff-top-function make --no-print-directory bench-top SIGNOFF_CORES=4
   step signoff-chan-function make --no-print-directory bench-chan SIGNOFF_CORES=4

@@ -22,7 +22,7 @@ if {[catch {
   set top_netlist [setting TOP_NETLIST]
   set partition_netlist [setting PARTITION_NETLIST]
   set partition_spef [setting PARTITION_SPEF]
-  set sdc [setting TOP_SDC constraints/sfd_top/sfd_top.sdc]
+  set sdc [setting TOP_SDC]
   set summary [setting SUMMARY]
   file delete -force $summary
   set ::partitions [setting PARTITION_INSTANCES "u_chan0 u_chan1 u_chan2 u_chan3"]
@@ -95,18 +95,20 @@ if {[catch {
     error "parasitics incomplete for [join $failed {, }] (at most $max_unannotated unannotated or unmatched allowed), see [file rootname $summary].spef_*.log"
   }
 
-  # Constraints of the top in the chosen mode, with the tree built
-  set ::env(SIGNOFF_MODE) $mode
-  set ::clock_tree_built 1
+  # The top's hand-off constraints of this mode and corner, whose port budgets are resolved
+  # against the top's own clock arrival
   set sdc_log [file rootname $summary].sdc.log
   log_begin $sdc_log
   read_sdc $sdc
   log_end
   set channel [open $sdc_log]
-  puts "flat_timing: [regexp -all -line {^Warning} [read $channel]] warnings reading $sdc, see $sdc_log"
+  set warnings [regexp -all -line {^Warning} [read $channel]]
   close $channel
+  if {$warnings} {
+    error "$warnings warnings reading $sdc, see $sdc_log"
+  }
   set_propagated_clock [all_clocks]
-  puts "flat_timing: clk mean arrival at the registers [format %.3f [mean_clock_arrival clk]] ns"
+  puts "flat_timing: constraints from $sdc"
 
   # Paths through any partition port cross the boundary between levels
   set boundary {}

@@ -155,3 +155,52 @@ proc unannotated_pins {} {
   }
   return $pins
 }
+
+# A layout's names as the sign-off command exports them. Under a kept module the tree builder
+# escapes the slashes in the names it makes, and where other names hold plain slashes the
+# export turns those escapes into plain slashes too, since parasitics carry one form only.
+proc plain_layout_names {block} {
+  set named [concat [$block getInsts] [$block getNets]]
+  if {[lsearch -regexp [lmap object $named { $object getName }] {[^\\]/}] < 0} {
+    return 0
+  }
+  set renamed 0
+  foreach object $named {
+    if {[regsub -all {\\/} [$object getName] / plain]} {
+      $object rename $plain
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
+# One SPEF, with every name found and every loaded pin annotated. The sign-off command
+# writes a flat layout's SPEF with a divider of its own where names hold slashes. OpenROAD's
+# database network must read it with that divider, and OpenSTA's netlist network with its
+# own, where the slashes in escaped names stay part of the name.
+proc read_spef_checked {spef log} {
+  set channel [open $spef]
+  set head [read $channel 4096]
+  close $channel
+  if {![regexp -line {^\*DIVIDER\s+(\S)} $head -> divider]} {
+    error "$spef has no DIVIDER line"
+  }
+  if {[info commands ::ord::get_db] ne ""} {
+    sta::set_path_divider $divider
+  }
+  log_begin $log
+  set failed [catch { read_spef $spef } message]
+  log_end
+  sta::set_path_divider /
+  if {$failed} {
+    error "reading $spef: $message"
+  }
+  set unmatched [count_not_found $log]
+  if {$unmatched} {
+    error "$unmatched names of $spef are not in the design, see $log"
+  }
+  set unannotated [unannotated_pins]
+  if {[llength $unannotated]} {
+    error "[expr {[llength $unannotated] / 2}] loaded pins have no parasitics from $spef, the first [lindex $unannotated 0]"
+  }
+}
