@@ -51,14 +51,17 @@ ci:
 
 # Sign-off from a clean checkout: both levels to GDS through their ECO stage, the partition's
 # timing views, the sign-off command at both levels, then the project's own checks.
-# The partition's sign-off run and checks go beside the top's flow, which needs only its views;
-# the top's checks go beside each other once the top is signed off. Each part's log is in
-# build/logs, and the verdict waits for every part. Both sign-off runs write their figures to
-# runs/signoff.csv.
+# The partition's sign-off run and checks go beside the top's flow, which needs only its views.
+# The top's sign-off run goes beside the checks that read its layout alone, and the hand-off
+# views, the flat timing and the clock report, which read its sign-off parasitics, come last.
+# Each part's log is in build/logs, with its exit status and wall time in build/logs/wall.txt,
+# and the verdict is taken from there once every part has run. Both sign-off runs write their
+# figures to runs/signoff.csv.
 CHAN_SIGNOFF_CORES ?= 3
-TOP_SIGNOFF_CORES ?= 14
+TOP_SIGNOFF_CORES ?= 10
+POWER_CORES ?= 4
 LOGS := $(BUILD)/logs
-.PHONY: signoff signoff-chan signoff-top signoff-top-run power-workloads
+.PHONY: signoff signoff-chan signoff-top signoff-top-run signoff-top-record power-workloads
 
 # $(call side_by_side,TARGETS...) runs each make target in the background with its own log
 side_by_side = mkdir -p $(LOGS); pids=""; for target in $(1); do \
@@ -80,21 +83,25 @@ signoff:
 signoff-beside-top:
 	@$(call side_by_side,signoff-chan chan-final-checks top-eco)
 
-# The flat timing reads the top's hand-off constraints, so it follows the hand-off views
+# A failed part is in wall.txt, and the last phase still runs
+signoff-top-run:
+	-@$(call side_by_side,signoff-top-record top-final-checks power-workloads pin-table-check)
+
+# The flat timing reads the top's hand-off constraints, so make handoff runs it last
 signoff-checks:
-	@$(call side_by_side,top-final-checks clock-report power-workloads pin-table-check handoff)
+	@$(call side_by_side,handoff clock-report)
 
 signoff-chan: chan-abstract
 	$(SIGNOFF) run signoff/sfd_chan.toml -j $(CHAN_SIGNOFF_CORES) --record
 
 signoff-top: signoff-chan top-eco
-	$(MAKE) --no-print-directory signoff-top-run
+	$(MAKE) --no-print-directory signoff-top-record
 
-signoff-top-run:
+signoff-top-record:
 	$(SIGNOFF) run signoff/sfd_top.toml -j $(TOP_SIGNOFF_CORES) --record
 
 # Power and drop of both workloads at the top; the sign-off runs use the heavier one
 power-workloads:
-	$(SIGNOFF) run signoff/sfd_top.toml -j $(SIGNOFF_CORES) --only power,ir --out $(BUILD)/power/bist
-	$(SIGNOFF) run signoff/sfd_top.toml -j $(SIGNOFF_CORES) --only power,ir --out $(BUILD)/power/sweep \
+	$(SIGNOFF) run signoff/sfd_top.toml -j $(POWER_CORES) --only power,ir --out $(BUILD)/power/bist
+	$(SIGNOFF) run signoff/sfd_top.toml -j $(POWER_CORES) --only power,ir --out $(BUILD)/power/sweep \
 	  -D power_run=workload -D power_from=sweep_from_ns -D power_to=sweep_to_ns
