@@ -158,7 +158,8 @@ TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/sfd_top/eco
 top-eco: top-finish
 	$(MAKE) --no-print-directory $(TOP_ECO)/eco.done
 
-$(TOP_ECO)/eco.done: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS)
+$(TOP_ECO)/eco.done: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS) flow/sfd_top/unique_names.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfd_top/unique_names.tcl RUN_LOG_NAME_STEM=6_0_unique_names
 	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO),signoff/sfd_top.toml,sfd_top,$(TOP_ORFS) FLOW_VARIANT=eco)
 
 top-clean:
