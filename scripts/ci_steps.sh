@@ -58,4 +58,4 @@ while read -r verdict name seconds; do
   fi
 done <"$results"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]
