@@ -216,6 +216,10 @@ foreach net_name {VDD VSS} other_name {VSS VDD} side {-1 1} {
 # A strap that lies wholly in an arm between two partitions is fed only from the spine. Links every
 # 200 um join it to its rail's nearest strap over a partition, across the other rail's strap there.
 set link_width [expr {round(20.0 * $dbu)}]
+set manufacturing_grid [$tech getManufacturingGrid]
+if {$manufacturing_grid <= 0} {
+  error "the technology LEF gives no manufacturing grid"
+}
 set link_pitch [expr {round(200.0 * $dbu)}]
 set partitions {}
 foreach inst [$block getInsts] {
@@ -273,7 +277,10 @@ foreach lower $partitions {
         set y2 [expr {max([$strap yMax], [$target yMax])}]
         set links [expr {($ax2 - $ax1) / $link_pitch}]
         for {set link 0} {$link < $links} {incr link} {
+          # On the manufacturing grid: evenly spaced links fell between its 5 nm steps and gave
+          # 160 off-grid TopMetal2 edges at sign-off (run signoff-1)
           set x1 [expr {$ax1 + ($link + 1) * ($ax2 - $ax1) / ($links + 1) - $link_width / 2}]
+          set x1 [expr {$x1 / $manufacturing_grid * $manufacturing_grid}]
           set x2 [expr {$x1 + $link_width}]
           clear_topmetal2 $other $x1 [expr {min([$strap yMax], [$target yMax])}] $x2 [expr {max([$strap yMin], [$target yMin])}] $clearance
           odb::dbSBox_create $swire $topmetal2 $x1 $y1 $x2 $y2 STRIPE
