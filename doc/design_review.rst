@@ -474,12 +474,161 @@ names the run that showed it.
        gate hangs at the end of the macro tree, and the tree's buffers in the
        FFT SRAM channels gain up to 1.5 ns after routing. Most of the 1,237 hold
        buffers after the tree answer a mix of corners in the flow's two-corner
-       session, not sign-off's misses.
+       session, not sign-off's misses. In run ``top-route-5`` the register bus's
+       ports were 0.674 ns apart (47 of 100 port registers over 0.5 ns) and 7
+       window byte registers saw 451 ps of clock slew against 150 ps.
      - high
-     - Open. A tree with a buffer every 200 um, a driver for each arm at the
-       spine, feeds to the partitions and the register bus from the root, and
-       each register tree delayed to the gated registers' mean gave 2.65 to
-       3.08 ns on placement parasitics, with 564 hold buffers. It is not yet in
-       the flow, and has not been routed.
-     - Our clock arrival measurement on the placed top of runs ``top-route-4``
-       and ``top-route-5``; ``scripts/clock_report.tcl`` on the routed top
+     - Fixed in the flow. Each arm's registers get a clock net of their own with
+       a driver at the spine (``flow/sfd_top/pre_cts.tcl``), the tree takes a
+       buffer every 200 um, and ``flow/sfd_top/clock_tree.tcl`` feeds the
+       partitions and the register bus gate from the root and delays each
+       register tree to the gated registers' mean. After the tree the five
+       register groups' mean late arrivals lay between 2.930 and 2.981 ns on
+       placement parasitics, with 761 hold buffers (963 in ``top-route-5``).
+     - ``signoff run`` clocks check and ``scripts/clock_report.tcl`` on the
+       routed top of run ``signoff-1``, whose clocks check passes in every mode
+       and corner (worst register clock slew 65 ps at typical, against 150 ps)
+
+Findings of the closure pass
+----------------------------
+
+Closing the top found the following. Each row names the run that showed it and the
+run that covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 39 8 29 17
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P12
+     - The FFT SRAMs' constant inputs (BIST byte masks among them) each get a tie
+       cell of their own, which global placement left up to 480 um from the
+       macro. The repair does not buffer a constant, so 65 SRAM inputs missed
+       their slew limit, the worst ``u_ifft/u_sram2/u_macro/A_BIST_BM[12]`` at
+       2.27 ns against 0.60 ns (run ``top-route-5``).
+     - medium
+     - Fixed in the flow. After global placement each tie cell of an SRAM input
+       is placed beside its pin and kept from the resizer
+       (``flow/common/sram_input_buffers.tcl``, ``SRAM_TIES_AT_PINS`` at the
+       top), 516 of them.
+     - ``signoff run`` electrical check on run ``signoff-1``: no slew miss at
+       any SRAM input (its 6 load misses are elsewhere, see P20)
+   * - P13
+     - The top left every antenna to its ECO stage, whose four repairs each
+       routed the whole top again (698, 79, 16 and 1 diodes) and took most of
+       its 3 h 22 min, and one net stayed over its ratio (266 against 200 on
+       Metal5, run ``top-route-5``).
+     - medium
+     - Fixed in the flow. Antennas are repaired at global route with a 20%
+       margin on the ratio (``flow/sfd_top/post_global_route.tcl``), so the
+       detailed route starts with the diodes in place. In run ``signoff-1`` the
+       repair found 385 nets and ended with none after 78 diodes, the detailed
+       route left 139 nets over (476 in ``top-route-5``), and the ECO stage
+       needed one repair after its route (58 diodes) and took 1 h 16 min.
+     - ``signoff run`` antenna check and the ECO stage's wall time in run
+       ``signoff-1``, whose antenna check passes
+   * - P14
+     - ``axil_rst_n`` to ``s_axil_arready`` through the scan-mode reset bypass
+       missed by 0.355 ns in ``scan_shift`` and ``scan_capture`` (run
+       ``top-route-5``), because the SDC bounded the reset ports at the 8.333 ns
+       functional period in every mode, while the tester drives them at the
+       25 MHz scan clock.
+     - low
+     - Fixed in the constraints. The reset ports are bounded at the mode's
+       period, 40 ns in the scan modes, and the functional bound is unchanged.
+       The same outputs then had +31.66 ns in the scan modes on the layout of
+       ``top-route-5``.
+     - ``signoff run`` slack check in the scan modes, run ``signoff-1``: +3.38 ns
+   * - P15
+     - ``u_fetch`` window_index to weight through the 128-entry read mux of the
+       window table in ``u_regs`` missed setup by 0.135 ns at slow on 3 endpoints
+       after the ECO stage (run ``top-route-5``). The timing-driven placement's
+       fanout repair builds window_index into chains of 5 to 9 single-strength
+       buffers (fanout limit 8), which cost about 3.3 ns after routing, and the
+       path met at global route, where the repair stops.
+     - medium
+     - The top's setup repairs keep a margin of 0.2 ns
+       (``SETUP_SLACK_MARGIN``), so the path is left with room for the change
+       from global-route estimates to extraction.
+     - ``signoff run`` slack check, run ``signoff-1``: the path is still the
+       worst, at +0.288 ns
+   * - P16
+     - Flat timing of both levels missed hold by 0.016 ns at fast on 4 paths from
+       ``scan_in`` ports to top registers, which the top alone meets (run
+       ``top-route-5``). The port budgets count from the mean clock arrival at
+       the registers, and in the flat session that mean takes in every partition
+       register, about 1.2 ns later than the top's own, so the flat run timed
+       the ports against other budgets than the top was signed off with.
+     - low
+     - Fixed in the flat timing. It reads the top's hand-off constraints, in
+       which the budgets are resolved from the top's own registers at each
+       corner, so both levels are timed together under the budgets the top was
+       signed off with.
+     - ``make flat-timing`` at slow and fast, run ``signoff-1``: hold
+       +0.009 ns at fast, setup +0.072 ns at slow
+   * - P17
+     - The floorplan check accepted 50 to 58% of the region against the 54%
+       target, a band that no figure of the flow justified, so a layout grown
+       well past the plan would pass.
+     - low
+     - The band is derived from the growth measured at every stage
+       (specification, Cell growth and the utilization band): 53.5 to 57.6%
+       routed and 47.2 to 53.1% placed (``scripts/utilization_growth.py``).
+     - ``scripts/check_floorplan.py`` on both levels' routed layouts, run
+       ``signoff-1``: 55.1% and 54.6%
+   * - P18
+     - The kit's TopMetal2 wide-line spacing (TM2.bR, 5 um between lines over
+       5 um wide that run side by side for more than 50 um) was measured by
+       nothing of ours. It is one of the kit's recommended rules, which its deck
+       checks only when they are asked for, and a reading of that rule suggested
+       that its separation check can miss a pair of wide lines. The latter was
+       not tried on a layout.
+     - medium
+     - ``scripts/check_tm2_spacing.py`` measures every pair of wide TopMetal2
+       lines in the final GDS, with a failing and a passing layout of its own in
+       CI (``make tm2-test``).
+     - ``make top-final-checks`` on run ``signoff-1``: 111 wide lines, the
+       closest pair 10.000 um apart
+   * - P19
+     - The partition's timing views time each output from its driving cell
+       alone, without the wire inside the partition. A ``buf_1`` drives
+       ``drain_rdata[43]`` through 0.054 pF of net, and the view's
+       clock-to-output is 197 ps faster than the netlist's at slow. 72 of the
+       78 outputs are more than 10 ps fast (run ``signoff-1``), and the top is
+       built and signed off with these views.
+     - medium
+     - Open. The hand-off's model writer times each output table again on the
+       netlist with its extracted parasitics (``retime_output_tables`` in
+       ``scripts/write_handoff_views.tcl``), which brings the worst error to
+       3.3 ps at slow. The partition's view stage does not use it yet, since
+       new views would mean building the top again from synthesis. Until then
+       the flat timing, on both levels' netlists and parasitics, times the real
+       paths.
+     - ``make chan-handoff`` (its Liberty check fails on the present views) and
+       ``make flat-timing``, run ``signoff-1``
+   * - P20
+     - The ECO stage repairs load on global-route estimates of the nets it
+       changes and routes them afterwards. In run ``signoff-1`` 6 of its
+       repeaters drive more than their 300 fF limit at slow once routed, the
+       worst ``wire29664/X`` at 351.7 fF (3 pins in ``top-route-5``).
+     - low
+     - Open. A second repair on the extraction of the rerouted nets, or a wider
+       load margin for the ECO stage's own repeaters, is the fix; neither has
+       run.
+     - ``signoff run`` electrical check, run ``signoff-1``
+   * - P21
+     - The supply grid's links across the arms are spaced evenly between the
+       partitions, and their edges fell between the 5 nm steps of the
+       manufacturing grid. The sign-off DRC of run ``signoff-1`` found 160
+       off-grid TopMetal2 edges on them; run ``top-route-6``, which introduced
+       the links, had checked only the drop.
+     - medium
+     - Fixed in the flow, not yet in a routed layout. ``flow/sfd_top/supply_taps.tcl``
+       snaps each link to the technology's manufacturing grid; the top's
+       floorplan built again with it has no TopMetal2 supply coordinate off the
+       grid, against 80 on the floorplan of ``signoff-1``.
+     - ``signoff run`` drc check on the next build of the top

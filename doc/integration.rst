@@ -17,8 +17,8 @@ Pins
 The pin table is written from the top's final DEF by ``scripts/pin_table.py``
 (``make pin-table``), and ``make pin-table-check`` fails when the table in these
 notes differs from what that DEF gives. The table below comes from the routed top of
-run ``top-route-5`` after its ECO stage. The signal pins of run ``top-route-6`` are
-the same.
+run ``signoff-1``, and ``make signoff`` holds it to the DEF of that run's ECO variant.
+The signal pins are those of runs ``top-route-5`` and ``top-route-6``.
 
 Every signal pin is a 0.2 um wide rectangle that runs 1.0 um in from the die edge,
 and the table gives its centre. The front-end and AXI4-Stream pins sit 0.42 um apart
@@ -73,9 +73,10 @@ Port budgets count from the mean clock arrival at the block's registers, at each
 corner. The block's Liberty views carry the real arcs from the ``clk`` pin, tree
 latency included, so the SoC's own timing checks the boundary directly. The budgets
 below hold as long as the SoC's clock reaches its port registers close to the
-block's mean arrival. In run ``top-route-5`` that mean is 3.20 ns after the ``clk``
-pin at the slow corner, with the top's registers from 2.72 to 3.98 ns, and 1.42 ns
-at the fast corner (``make clock-report``).
+block's mean arrival. In run ``signoff-1`` that mean is 2.68 ns after the ``clk``
+pin at the slow corner, with the top's registers from 2.48 to 2.90 ns and the
+partitions' from 2.44 to 2.70 ns, and 1.18 ns at the fast corner
+(``make clock-report``).
 
 Resets
 ------
@@ -146,11 +147,10 @@ edge, which feed TopMetal2 straps that run east to west across the block. The
 partitions carry their own grids on Metal5 and TopMetal1, with supply pins on
 TopMetal1, which the top joins from TopMetal2.
 
-In the flow as it stands (run ``top-route-6``) each tap is a 30 um wide TopMetal2
-spur from the die edge across its rail's first four straps, with its pin over the
-spur's end and the first strap (review finding P10). Each VSS tap stands 40 um east
-of a VDD tap, so the spurs of a pair are 10 um apart. In that run's DEF the taps
-are these.
+Each tap is a 30 um wide TopMetal2 spur from the die edge across its rail's first
+four straps, with its pin over the spur's end and the first strap (review finding
+P10). Each VSS tap stands 40 um east of a VDD tap, so the spurs of a pair are 10 um
+apart. In the DEF of run ``signoff-1`` the taps are these.
 
 =====  =====  ==================================================  ================
 Net    Edge   Tap centres, x (um)                                 Pin (um)
@@ -161,16 +161,13 @@ VSS    north  1414.640, 1664.630, 1800.300, 1935.970, 2185.980    30.000 x 20.06
 VSS    south  1414.640, 1664.630, 1800.300, 1935.970, 2185.980    30.000 x 33.780
 =====  =====  ==================================================  ================
 
-The layout of run ``top-route-5``, which the pin table comes from, still has the
-earlier taps, the ends of TopMetal1 straps with their pins on TopMetal1.
-
 .. include:: generated/pins.rst
    :start-after: .. pins: supply
    :end-before: .. end: supply
 
 Where the chip grid meets the taps, TopMetal2 lines wider than 5 um must keep 5 um
 apart if they run side by side for more than 50 um (the kit's rule TM2.bR). The
-block's own closest such pair is 10.000 um apart in run ``top-route-6``
+block's own closest such pair is 10.000 um apart in run ``signoff-1``
 (``scripts/check_tm2_spacing.py`` on its GDS).
 
 The static IR drop limit is 2% of the supply at 1.25 times the heavier workload,
@@ -185,18 +182,15 @@ activity from a simulation without cell delays.
 ==========================  ===============  ========  ========  ========  ================
 Workload                    Level and taps   Power     VDD drop  VSS drop  Run
 ==========================  ===============  ========  ========  ========  ================
-BIST of all 20 SRAMs        Top, TopMetal2   530.3 mW  0.661%    0.781%    ``top-route-6``
-Full-rate sweep             Top, TopMetal2   open      open      open
-BIST of all 20 SRAMs        Top, TopMetal1   529.1 mW  5.11%     4.84%     ``top-route-5``
-Full-rate sweep             Top, TopMetal1   526.0 mW  5.23%     4.96%     ``top-route-5``
-BIST of all 20 SRAMs        Partition        99.0 mW   0.087%    0.074%    ``chan-route-3``
+BIST of all 20 SRAMs        Top, TopMetal2   524.3 mW  0.622%    0.761%    ``signoff-1``
+Full-rate sweep             Top, TopMetal2   520.4 mW  0.641%    0.774%    ``signoff-1``
+BIST of all 20 SRAMs        Partition        99.0 mW   0.087%    0.074%    ``signoff-1``
 Full-rate sweep             Partition        30.5 mW   0.077%    0.064%    ``chan-route-2``
 ==========================  ===============  ========  ========  ========  ================
 
 The top's figures count each partition at its BIST power of 99.0 mW, in the sweep
-too, which overstates the sweep. The sweep has not been run on the grid with
-TopMetal2 taps, so its row is open. Under BIST the top with those taps and a
-partition together drop at most 0.75% on VDD and 0.86% on VSS, within the 1.6%.
+too, which overstates the sweep. Under BIST the top and a partition together drop at
+most 0.71% on VDD and 0.84% on VSS, within the 1.6%.
 
 Test access
 -----------
@@ -293,7 +287,7 @@ Scan
 Scan has 20 chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted under
 ``scan_en`` and captured on ``clk`` at 25 MHz for stuck-at patterns. Chains 0 to 3
 hold only the top's registers. Chain 4 + 4n + j starts with a segment of the top's
-registers and continues through chain j of ``u_chan<n>``. In run ``top-route-5``
+registers and continues through chain j of ``u_chan<n>``. In run ``signoff-1``
 chains 0 to 10 are 751 flip-flops long and chains 11 to 19 are 750, from partition
 chains of 520, 519, 519 and 519 and top segments of 230 to 232, so a load takes 751
 shift cycles (30.0 us at 25 MHz). A lockup latch sits at each of the 16 crossings
@@ -321,30 +315,45 @@ A test program runs in this order.
 Hand-off views
 --------------
 
-The table lists the views of the hand-off. Each level is routed by the flow and then
-repaired on the sign-off command's extracted parasitics in an ECO stage
-(``flow/common/eco.tcl``), and that variant is the signed-off layout. ``make
-chan-abstract`` writes the partition's LEF and its Liberty views at the slow, typical
-and fast corners from the routed partition, each corner in a session of its own, with
-that corner's sign-off parasitics and without port drivers in the constraints
-(``flow/common/write_views.tcl``). The top is built against them. ``make signoff``
-rebuilds both levels from a clean checkout and runs the sign-off command and the
-project's own checks. The top's own views (LEF and Liberty of ``sfd_top``) are not
-written yet.
+``make handoff`` writes the views of both levels from their final ECO databases into
+``build/handoff/sfd_chan`` and ``build/handoff/sfd_top``, with a manifest
+(``build/handoff/manifest.rst``) that lists each view, its corner or mode, its size and
+checksum, and the commit it came from. ``make signoff`` runs it in its last phase. Each
+level is routed by the flow and then repaired on the sign-off command's extracted
+parasitics in an ECO stage (``flow/common/eco.tcl``), and that variant is the
+signed-off layout.
 
 ==========  ============================================================================
 View        Content
 ==========  ============================================================================
-GDS         Layout of ``sfd_top`` with the partitions and SRAMs merged, and of
-            ``sfd_chan`` alone
-LEF         Abstract of ``sfd_top``, with its pins and supply taps
-Liberty     Timing model of ``sfd_top``, one for each sign-off corner (slow and fast)
-Netlist     Final Verilog netlists of ``sfd_top`` and ``sfd_chan``, with scan
-SPEF        Parasitics of the final layout, maximum RC for slow and minimum RC for fast
-SDC         Constraints of ``sfd_top`` for each mode (``func``, ``scan_shift``,
-            ``scan_capture``, ``mbist``)
-Databases   OpenROAD databases of ``sfd_top`` and ``sfd_chan``
+Database    OpenROAD database of the final layout (``.odb``)
+GDS         Layout with the SRAMs merged, and at the top the partitions too
+Netlist     Final Verilog netlist, with and without supply pins
+LEF         Abstract with pins, supply pins and obstructions
+Liberty     Timing model at the slow, typical and fast corners
+SPEF        The sign-off command's extraction at each of the three corners
+SDC         One file for each mode (``func``, ``mbist``, ``scan_shift``,
+            ``scan_capture``) and corner
 ==========  ============================================================================
+
+The SDC files stand alone. They hold values only, with the generated ``axil_clk``,
+the port budgets resolved from the level's own mean clock arrival at that corner,
+the case analysis of the mode and every exception with its reason as a comment, and
+they source nothing. Each is read back in a fresh OpenSTA session with the hand-off
+netlist and SPEF, and its setup and hold slacks are compared with the sign-off
+command's at every endpoint, within 2% of the period. The LEF is checked against the
+final layout (pins, layers, shapes, obstructions over the used metal), and each
+Liberty file against the netlist's own timing at the same ports. The partition's
+LEF and Liberty are those its view stage writes, one corner a session
+(``flow/common/write_views.tcl``), which the top is built and signed off with. The
+top's are written one corner a session by the hand-off, with each output table
+timed again on the netlist and its parasitics.
+
+The partition's Liberty check fails (finding P19). Its clock-to-output arcs are up
+to 197 ps faster than the netlist's at slow, so a chip team that times the top
+through the partition views is optimistic by that much at partition outputs. The
+flat timing, which links the partition netlists and parasitics into the top, is the
+figure to use.
 
 The TAP and BIST register map is the interface document's, with the additions
 above, and ``make pin-table-check`` holds the pin table to the top's final DEF.
@@ -352,35 +361,36 @@ above, and ``make pin-table-check`` holds the pin table to the top's final DEF.
 What was run
 ------------
 
-The block is not signed off. The partition is, on its ECO variant (run
-``chan-route-3``). The top's last full sign-off is of the ECO variant of run
-``top-route-5``, which ends SIGNOFF OPEN. Its results that bear on integration are
-these, each an open item in ``signoff/pending`` unless it passes.
+Both levels were built from a clean checkout by ``make signoff`` (run ``signoff-1``).
+The partition is signed off, with SIGNOFF PASS on its ECO variant. The top's sign-off
+of its ECO variant ends SIGNOFF FAIL, with 160 TopMetal2 edges off the manufacturing
+grid (finding P21) and 6 pins over their load limit (finding P20). Its results that bear on integration are these, each
+an open item in ``signoff/pending`` unless it passes.
 
 ===================================  ==================================================
-Item                                 Result in run ``top-route-5``
+Item                                 Result in run ``signoff-1``
 ===================================  ==================================================
-Setup, slow, ``func`` and ``mbist``  -0.135 ns on 3 endpoints in ``u_fetch``
-Output setup, scan modes             -0.355 ns, ``axil_rst_n`` to ``s_axil_arready``
-Hold, every mode and corner          +0.005 ns
-Hold, both levels flat, fast         -0.016 ns on 4 endpoints
-Clock skew at the register bus       0.674 ns, 47 of the 100 AXI4-Lite port registers
-                                     over 0.5 ns
-DRC, LVS, routing, equivalence       Pass
+Setup, slow, ``func`` and ``mbist``  +0.288 ns, the ``u_fetch`` window read path
+Setup, scan modes                    +3.38 ns
+Hold, every mode and corner          +0.005 ns (fast, scan modes)
+Hold, both levels flat, fast         +0.009 ns
+Load limit                           6 pins over at slow, worst 351.7 fF against 300 fF
+Clocks, port skew and slew           Pass
+Antenna, routing                     Pass
+LVS                                  Pass
+DRC                                  160 TopMetal2 edges off the 5 nm grid
 Scan chains, shift simulation        Pass (``make top-final-checks``)
+TM2.bR spacing                       10.000 um closest, against 5 um
 Pin table                            Matches the DEF (``make pin-table-check``)
+Hand-off views                       SDC readback and LEF pass; Liberty
+                                     checks fail at both levels
 ===================================  ==================================================
 
-Memory BIST passes in the top testbench on the RTL and in every gate-level run of
-the synthesized and final netlists of ``top-route-5``. Those runs use the project's
-own model of the SRAM macro (``tb/models/sram_fault_model.sv``), so they show the
-engines, the hand-over and the TAP path, and not the macro itself. The power and
-drop figures are estimates, as stated under Power.
-
-The layout of run ``top-route-6``, with the TopMetal2 taps, has been routed to no
-violation and had its drop under BIST and its TopMetal2 spacing measured. Its ECO
-stage, timing, DRC, LVS and the drop of the sweep have not been run. The top's own
-LEF and Liberty views are not written yet.
+Memory BIST passes in the top testbench on the RTL and in the gate-level runs of the
+sign-off command on both levels' synthesized and final netlists (run ``signoff-1``). Those runs use the project's own model of the SRAM
+macro (``tb/models/sram_fault_model.sv``), so they show the engines, the hand-over
+and the TAP path, and not the macro itself. The power and drop figures are
+estimates, as stated under Power.
 
 The findings of the design review that reach the ports, on the ``axil_clk_en``
 budget (S1), the AXI4-Lite reset and the registers it clears (S3 to S5) and the

@@ -19,3 +19,15 @@ pin-table-check:
 	else \
 	  echo "FAIL $(PIN_TABLE) differs from $(PIN_TABLE_DEF): run make pin-table and review the notes"; exit 1; \
 	fi
+
+# Pictures of both levels' final layouts for the README and the run records
+PICTURES = runs/pictures
+PICTURE_LYP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+
+.PHONY: pictures
+
+pictures:
+	$(PYTHON_EXE) flow/common/layout_picture.py $(CHAN_FINAL)/6_final.gds $(PICTURES)/sfd_chan_routed.png --lyp $(PICTURE_LYP) --width 1600
+	$(PYTHON_EXE) flow/common/layout_picture.py $(CHAN_FINAL)/6_final.gds $(PICTURES)/sfd_chan_routed_small.png --lyp $(PICTURE_LYP) --width 480
+	$(PYTHON_EXE) flow/common/layout_picture.py $(TOP_FINAL)/6_final.gds $(PICTURES)/sfd_top_routed.png --lyp $(PICTURE_LYP) --width 1600
+	$(PYTHON_EXE) flow/common/layout_picture.py $(TOP_FINAL)/6_final.gds $(PICTURES)/sfd_top_routed_small.png --lyp $(PICTURE_LYP) --width 480

@@ -29,6 +29,9 @@ top-route-5         sfd_top     ECO, sign-off    -0.135    -0.18   +0.005       
                                 OPEN                                                                 56.7% routed
 top-route-6         sfd_top     routed, GDS,     -2.34     -3.70   --              61        0       3,561 x 2,374 um,
                                 drop                                                                 0.78% drop
+signoff-1           both        make signoff     +0.288    0       +0.005          7         0       28,583 cells and
+                                from a clean                                                         54.6% routed,
+                                checkout                                                             top FAIL: drc
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -41,10 +44,13 @@ command on the routed top before any repair on routed parasitics, its DRC column
 router's violations at its last pass; top-route-5 the full sign-off of its ECO
 variant (its routed database before the ECO stage read -1.18 ns of setup and -0.17 ns
 of hold), its DRC column the detailed router's violations before the ECO stage. top-route-6 reports the flow's setup at global route
-after its repair, and the sign-off command's drop only. The sign-off command's main figures of each
-level's last full run are in ``signoff.csv``.
+after its repair, and the sign-off command's drop only. signoff-1 reports the top's full
+sign-off of its ECO variant, its overflow column the tracks that global route left to the
+detailed router, and the partition's figures equal chan-route-3's. The sign-off command's
+main figures of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,
 ``top-route-1.rst``, ``top-route-2.rst``, ``chan-route-2.rst``, ``top-route-3.rst``,
-``chan-route-3.rst``, ``top-route-4.rst``, ``top-route-5.rst``, ``top-route-6.rst``. Pictures of each level
+``chan-route-3.rst``, ``top-route-4.rst``, ``top-route-5.rst``, ``top-route-6.rst``,
+``signoff-1.rst``. Pictures of each level
 are in ``pictures/``.

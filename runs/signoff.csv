@@ -1,6 +1,6 @@
 name,figure,value
-sfd_chan,bench_bist_from_ns,23659
-sfd_chan,bench_bist_to_ns,62915
+sfd_chan,bench_bist_from_ns,35707
+sfd_chan,bench_bist_to_ns,74963
 sfd_chan,bench_profile_cycles,2236
 sfd_chan,bench_sweep_cycles,196666
 sfd_chan,bench_sweep_from_ns,1.64907e+06
@@ -13,7 +13,7 @@ sfd_chan,exceptions,8
 sfd_chan,hold_slack_ns,0.032098
 sfd_chan,max_delays_ns,48.333
 sfd_chan,period_ns,8.333
-sfd_chan,power_mw,98.9851
+sfd_chan,power_mw,98.9882
 sfd_chan,setup_slack_ns,0.051336
 sfd_chan,synth_cells,23478
 sfd_chan,timed_endpoints,20178
@@ -24,16 +24,16 @@ sfd_top,bench_profile_cycles,2236
 sfd_top,bench_sweep_cycles,196666
 sfd_top,bench_sweep_from_ns,1.64907e+06
 sfd_top,bench_sweep_to_ns,1.81573e+06
-sfd_top,cell_area_um2,1.18956e+06
+sfd_top,cell_area_um2,1.14579e+06
 sfd_top,core_area_um2,8.40389e+06
 sfd_top,die_area_um2,8.45353e+06
-sfd_top,excepted_endpoints,15120
+sfd_top,excepted_endpoints,15112
 sfd_top,exceptions,12
-sfd_top,hold_slack_ns,0.004687
-sfd_top,max_delays_ns,8.333
+sfd_top,hold_slack_ns,0.004674
+sfd_top,max_delays_ns,48.333
 sfd_top,period_ns,8.333
-sfd_top,power_mw,529.125
-sfd_top,setup_slack_ns,-0.355457
+sfd_top,power_mw,524.347
+sfd_top,setup_slack_ns,0.28803
 sfd_top,synth_cells,65648
-sfd_top,timed_endpoints,74072
-sfd_top,wire_length_um,5.41451e+06
+sfd_top,timed_endpoints,74068
+sfd_top,wire_length_um,4.8103e+06

@@ -12,68 +12,92 @@ BIST.
 ![sfd_top, routed](runs/pictures/sfd_top_routed_small.png)
 
 The routed top with its four partitions, two on each side of the spine, and the
-four FFT SRAMs in the spine, after its ECO stage (run `top-route-5`).
+four FFT SRAMs in the spine, after its ECO stage (run `signoff-1`).
 
 ## Status
 
 The block is **not signed off**. The partition is: its ECO variant passes the full
-`signoff run signoff/sfd_chan.toml` with SIGNOFF PASS, 28 checks in every mode and
-corner, among them setup, hold, slew, load, routing, DRC, LVS, antenna, power,
-drop, coverage, mutants and every gate-level run, and the project's scan shift,
-chain and four-state checks pass on its final layout (run `chan-route-3`).
+`signoff run signoff/sfd_chan.toml` with SIGNOFF PASS, 29 checks in every mode and
+corner, among them setup, hold, slew, load, routing, DRC, LVS, antenna, power, drop,
+coverage, mutants and every gate-level run, and the project's scan shift, chain,
+four-state and floorplan checks pass on its final layout. This is the first
+`make signoff` from a clean checkout (run `signoff-1`, commit `4dd561c` onwards),
+and its partition figures equal those of run `chan-route-3`.
 
-The top was built again in an outline solved from a plan of its units (finding R7),
-3,561.12 x 2,373.84 um, with the repair at global route back in its flow (run
-`top-route-5`). Global route ended with no overflow and detailed route with no
-violation, and its ECO stage, which repairs slew, load, setup, hold and antennas on
-the sign-off command's extraction, ran through for the first time (finding P9). The
-full `signoff run signoff/sfd_top.toml` on that ECO variant ends SIGNOFF OPEN with 23
-checks passed, routing, DRC, LVS, equivalence, the rtl check, structure, crossings,
-gate-level runs, bench, coverage, mutants and the constraint checks among them, and
-hold met in every mode and corner (+0.005 ns). It misses setup by 0.135 ns at slow on 3 endpoints in `u_fetch`, output
-setup by 0.355 ns on 3 AXI4-Lite ready outputs in the scan modes, 65 pins' slew
-limit (SRAM inputs tied high from far away) and 3 pins' load limit, one net's
-antenna ratio, the register bus's port skew, the clock slew at 7 window byte
-registers, static drop (5.1% against 1%), its planned size, and the partition
-abstract, which the reused synthesis of the top still holds. Each miss stands in
-`signoff/pending` with its figure. The project's scan, chain, four-state and
-floorplan checks pass on the same layout (56.7% of the top region, routed). Flat
-timing across both levels fails by 0.016 ns of hold at fast on 4 endpoints, which
-each level alone meets; setup flat is the top's -0.135 ns. The top's own registers
-now spread over 1.26 ns of clock arrival at slow (2.47 ns before).
+The top was built in the same run from synthesis with the partition's final views,
+with the clock tree of finding P11, the SRAM tie cells at their pins (P12) and the
+antenna repair at global route (P13) in its flow. Its ECO stage took 1 h 16 min
+(3 h 22 min in run `top-route-5`). In its `signoff run signoff/sfd_top.toml --record`
+on the ECO variant, setup is met in every mode and corner (+0.288 ns at slow, the
+`u_fetch` window read path, which missed by 0.135 ns before), hold too (+0.005 ns at
+fast), and the antenna, clocks, slack, structure, equivalence, crossings, grid,
+placement, parasitics and constraint checks pass. Of the timing checks only
+electrical fails, with 6 pins over their load limit at slow, worst `wire29664/X` at 351.7 fF
+against 300 fF, repeaters that the ECO stage put ahead of long wires before they were
+routed again. LVS, routing, equivalence, the rtl check, every gate-level run, coverage
+and mutants pass too, but DRC does not: 160 TopMetal2 edges lie off the 5 nm
+manufacturing grid, all on the links of the supply grid across the arms, which the
+earlier run of this grid (`top-route-6`) never took to DRC. The run's verdict is
+therefore SIGNOFF FAIL, with 28 checks passed, drc failed and electrical open. The
+grid script now snaps the links to the grid, which the floorplan built again shows
+(no TopMetal2 supply coordinate off the grid, against 80 before), but the top has not
+been routed and signed off again with it, so both misses stand in `signoff/pending`
+(findings P20 and P21).
 
-Since then the flow feeds the top's grid from TopMetal2 taps (finding P10). The
-top built with it, from the same synthesis and floorplan (run `top-route-6`),
-routed to zero violations and passes the sign-off's drop check at 0.661% (VDD) and
-0.781% (VSS) under BIST, 530.3 mW; its ECO stage and its other checks are still to
-run. A clock tree that brought the top's own registers within 0.42 ns of each other
-on placement parasitics (finding P11) is designed but not yet in the flow. The
-figures of the table come from the flow of commit 3e4a7ef (run `top-route-5`)
-unless the row names `top-route-6`.
+The project's scan shift, chain, four-state, floorplan and TM2.bR checks pass on the
+top's final layout: 54.6% of the top region routed, inside the derived band of 53.5
+to 57.6%, and the closest pair of wide TopMetal2 lines 10.000 um apart, against 5 um.
+Flat timing of both levels together, under the top's hand-off constraints, meets
+setup (+0.072 ns at slow) and hold (+0.009 ns at fast, -0.016 ns in run
+`top-route-5`), and the clock report puts the top's registers at 2.48 to 2.90 ns at
+slow and the partitions' at 2.44 to 2.70 ns. The hand-off views of both levels were
+written, and every SDC reads back to the sign-off slacks at every endpoint and both
+LEF abstracts match their layouts, but both Liberty checks fail: the partition's
+views are up to 197 ps optimistic at outputs (P19), and the check of the top's model
+finds no input paths at all, a fault of the check or of the top's model writer whose
+cause has not been traced.
+
+`make signoff` took 5 h 52 min from a clean checkout (19:34 to 01:26 UTC), inside the
+6 hours, and ends with a failure, since the top's sign-off run and the hand-off
+checks fail. That time includes two stops on faults of the flow, each fixed by a
+commit and resumed in the same clone (about 15 minutes in all). The top's detailed
+route (1 h 37 min on 12 threads, its last passes on Metal5 over the FFT SRAMs on few
+threads) and the partition's flow ahead of the top are the largest parts. The figures of this
+section and of the table come from that run, whose flow is that of commits `4dd561c`
+to `5a2c2db` (`runs/signoff-1.rst`); the later grid fix of finding P21 has been built
+only to the floorplan.
+
+Two findings stay open whatever the top's result. The partition's timing views give
+clock-to-output arcs up to 197 ps faster than its netlist at slow (finding P19,
+`make chan-handoff` fails its Liberty check on them); the top is built and signed off
+with those views, and the flat timing on both levels' netlists is the figure that
+times the real paths. And the top's global route now leaves 7 tracks of overflow to
+the detailed router, which the flow allows up to 20 tracks.
 
 Open items stand in `signoff/pending` with their causes, and the review table
-(`doc/design_review.rst`) lists the findings of the routing passes as P1 to P11.
-Figures below come from the runs named in the table, recorded in `runs/`; the
-sign-off command's main figures of each level's last recorded run are in
+(`doc/design_review.rst`) lists the findings of the routing and closure passes as P1
+to P20. Figures below come from the runs named in the table, recorded in `runs/`;
+the sign-off command's main figures of each level's last recorded run are in
 `runs/signoff.csv`.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.051 ns in `func` and `mbist`, +15.2 ns in `scan_shift`; top: setup -0.135 ns at slow in `u_fetch`, 3 endpoints, and output setup -0.355 ns on 3 AXI4-Lite ready outputs in the scan modes (sign-off, extracted, ECO variant) | chan-route-3, top-route-5 |
-| Hold at slow and fast | partition +0.032 ns worst (fast), every mode; top +0.005 ns, met in every mode and corner; flat across both levels -0.016 ns at fast on 4 endpoints | chan-route-3, top-route-5 |
-| SRAM hold with early macro clocks (finding R9) | partition SRAM inputs met, worst +0.032 ns (fast); top SRAM inputs met | chan-route-3, top-route-5 |
-| Slew, load and fanout within Liberty's limits | partition: every pin within its limits; top: 65 pins over their slew limit (FFT SRAM inputs tied high by tie cells up to 480 um away) and 3 over their load limit | chan-route-3, top-route-5 |
+| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.051 ns in `func` and `mbist`, +15.2 ns in `scan_shift`; top: setup +0.288 ns at slow in `func` and `mbist` (the `u_fetch` window read path), +3.38 ns in the scan modes (sign-off, extracted, ECO variants) | signoff-1 |
+| Hold at slow and fast | partition +0.032 ns worst (fast), every mode; top +0.005 ns worst (fast, scan modes), +0.009 ns in `func`; flat across both levels +0.009 ns at fast | signoff-1 |
+| SRAM hold with early macro clocks (finding R9) | met at both levels in every mode and corner | signoff-1 |
+| Slew, load and fanout within Liberty's limits | partition: every pin within its limits; top: slew and fanout within, 6 pins over their load limit at slow (worst 351.7 fF against 300 fF), 1 at typical | signoff-1 |
 | One profile per 3,000 cycles | 2,236 cycles | bench `+test=workload` |
 | One 64-pair sweep per 197,000 cycles | 196,666 cycles | bench `+test=workload` |
-| Utilization 54% in partitions and top region | partition 55.1% routed (50.6% at placement); top region 56.7% routed (50.0% at placement), every unit of the plan fitting at 54% | chan-route-3, top-route-5 |
-| Plain channels at most 40 um | widest 15.4 um | top-route-5 |
-| Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087% (run `chan-route-3`); full-rate sweep 30.5 mW, 0.077% (run `chan-route-2`); top: 5.11% (VDD) and 4.84% (VSS) under BIST (529.1 mW), 5.23% and 4.96% under the full-rate sweep (526.0 mW), with the TopMetal1 taps (run `top-route-5`), 0.661% and 0.781% with the TopMetal2 taps of the present flow (run `top-route-6`) | chan-route-3, chan-route-2, top-route-5, top-route-6 |
-| 20 scan chains within 5% of the longest | partition 4 chains of 519 and 520 flops; top 20 chains of 750 and 751, balance 99.9%, routed | chan-route-3, top-route-5 |
-| Scan nets under 5% of signal wirelength | partition 1.83%, top 4.21%, routed | chan-route-3, top-route-5 |
-| Lockup latch at every chain crossing, no shift hold violation | partition: latch before every `scan_out`, shift hold +0.032 ns; top: a latch at each of the 16 crossings and before every `scan_out`, shift hold met | chan-route-3, top-route-5 |
-| No control output unknown after reset (four-state) | both levels' final netlists pass, `scan_out` gated by `scan_en` | chan-route-3, top-route-5 |
-| March C- BIST on all 20 SRAMs through the TAP | passes in RTL simulation and in every gate-level run on both levels' synthesized and final netlists, planted faults found on exactly the faulty macros | bench `+test=bist`, chan-route-3, top-route-5 |
-| About 77,000 cells (15,000 a partition, 17,000 top) | 21,866 logic cells a partition (23,478 with buffers and ties, 28,583 placed), 61,441 of the top's own, about 149,000 in all | chan-route-3, top-route-5 |
+| Utilization 54% in partitions and top region | partition 55.1% routed, top region 54.6% routed, both inside the derived band of 53.5 to 57.6% | signoff-1 |
+| Plain channels at most 40 um | widest 15.4 um | signoff-1 |
+| Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087%; top: BIST of all 20 SRAMs 524.3 mW, 0.622% (VDD) and 0.761% (VSS); full-rate sweep 520.4 mW, 0.641% and 0.774% | signoff-1 |
+| 20 scan chains within 5% of the longest | partition 4 chains of 519 and 520 flops; top 20 chains of 750 and 751, balance 99.9%, routed | signoff-1 |
+| Scan nets under 5% of signal wirelength | partition 1.83%, top 4.54%, routed | chan-route-3, signoff-1 |
+| Lockup latch at every chain crossing, no shift hold violation | partition: latch before every `scan_out`, shift hold +0.032 ns; top: a latch at each of the 16 crossings and before every `scan_out`, shift hold +0.005 ns | signoff-1 |
+| No control output unknown after reset (four-state) | both levels' final netlists pass, `scan_out` gated by `scan_en` | signoff-1 |
+| March C- BIST on all 20 SRAMs through the TAP | passes in RTL simulation and in every gate-level run of both levels' synthesized and final netlists | bench `+test=bist`, signoff-1 |
+| TopMetal2 lines over 5 um wide at least 5 um apart over 50 um runs (TM2.bR) | closest pair 10.000 um, 111 wide lines, no violation | signoff-1 |
+| About 77,000 cells (15,000 a partition, 17,000 top) | 21,866 logic cells a partition (23,478 with buffers and ties, 28,583 placed), 61,441 logic cells of the top's own (80,713 placed), 148,905 in all; the planned sizes were corrected at the first synthesis | signoff-1 |
 
 ## Verification
 
@@ -84,7 +108,7 @@ of simulation and test the partitions where they stand. A model of the SRAM macr
 our own (`tb/models/sram_fault_model.sv`) lets the BIST run plant faults. The sign-off
 command's coverage check, in CI, reads 100% of the lines and 99.5% of the branches of the RTL as the top bench sees it, and 100% of both at the partition level (CI run on commit 8b8609b). With its
 mutants the top level catches 28 of 30 and 19 of 20 in control logic (`signoff run
---only bench,mutants`, and the sign-off run of `top-route-5`). Three survivors have
+--only bench,mutants`, and the sign-off run of `signoff-1`). Three survivors have
 no test at the ports, for reasons the specification gives: the Booth digit compare
 in `ifft_multiplier` stuck at 0 needs a twiddle coefficient whose top bits are 100,
 which no twiddle index gives; `dwell_last_q` of one partition stuck at 1 is ANDed
@@ -97,8 +121,7 @@ reports a loop or a cell it cannot model, which we take to be the TAP reset that
 multipliers among them.
 
 Every gate-level run of the sign-off command passes on both levels' synthesized and
-final netlists, from three random starts and from all ones (runs `chan-route-3` and
-`top-route-5`). The BIST run also checks, through the SRAM model, that every macro
+final netlists, from three random starts and from all ones (run `signoff-1`). The BIST run also checks, through the SRAM model, that every macro
 takes its March C- through its BIST port, that a core reset in the middle of BIST
 leaves `A_BIST_EN` low at every macro, that idle macros get no clock edge, and that
 MBIST_STAT shows an engine's `done` no sooner than 34 and no later than 40 cycles
@@ -108,8 +131,7 @@ mutants` after run `chan-route-3`).
 
 ## Project checks
 
-These run on the final layouts (`make chan-final-checks top-final-checks flat-timing
-clock-report power-workloads`, all part of `make signoff`):
+These run on the final layouts, all as part of `make signoff`:
 
 | Check | Script |
 | --- | --- |
@@ -120,6 +142,9 @@ clock-report power-workloads`, all part of `make signoff`):
 | Clock insertion delay and skew per level and flat | `scripts/clock_report.tcl` |
 | Utilization by the plan's definition, channels, pins, orientation | `scripts/check_floorplan.py` |
 | Power and static drop of both workloads | `signoff run --only power,ir` with each workload |
+| TopMetal2 wide-line spacing (TM2.bR) on the top's GDS | `scripts/check_tm2_spacing.py` |
+| Pin table of the integration notes against the final DEF | `scripts/pin_table.py` (`make pin-table-check`) |
+| Hand-off views, their SDC read back against the sign-off slacks, LEF and Liberty against the layout and netlist | `make handoff` (`scripts/handoff_level.sh`) |
 
 ## Layout
 
@@ -156,12 +181,20 @@ the partition's flow through placement with its placed-design checks and floorpl
 check, and `signoff run --early` at both levels. It ends with a line `N passed, M
 failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (the partition
-first, its ECO stage and timing views, then the top through its ECO stage), runs
-`signoff run` on both and then the project checks above. It has not yet run end to
-end from a clean checkout: the runs of this pass were made stage by stage with the
-same commands, as `runs/` records. The top of run `top-route-5` reused the
-synthesis of `top-route-4`, which is why its database holds the partition's older
-abstract. With the present flow's grid (run `top-route-6`) the top has been routed
-and its drop checked, but its ECO stage and full sign-off have not run yet.
-`build/` holds every output and starts empty.
+`make signoff` rebuilds both levels from a clean checkout to GDS and signs them off,
+in four phases with their logs and wall times in `build/logs`:
+
+1. The partition: flow, ECO stage and its timing views, one corner a session
+   (`make chan-abstract`, 12 threads).
+2. The partition's `signoff run --record` (3 jobs) and its scan, chain, four-state and
+   floorplan checks, beside the top's flow and ECO stage (`make top-eco`, 12 threads).
+3. The top's `signoff run --record` (10 jobs), beside the top's scan, chain,
+   four-state, floorplan and TM2.bR checks, both workloads' drop (4 jobs) and the pin
+   table check, which read the layout alone.
+4. The hand-off views of both levels with their checks, then the flat timing, which
+   reads the top's hand-off constraints, beside the clock report.
+
+The ECO and view stages end in stamp files, and the flow's stages follow their inputs,
+so a stopped run resumes where it stopped. Thread counts are pinned (`CHAN_CORES`,
+`TOP_CORES`, `CHAN_SIGNOFF_CORES`, `TOP_SIGNOFF_CORES`, `POWER_CORES`, `HANDOFF_JOBS`), since a run repeats exactly
+only at a fixed count. `build/` holds every output and starts empty.
