@@ -177,3 +177,14 @@ Commit            Change during the run
 ``8edb1b3`` (the CI step count) and ``0c0f96c`` (the grid fix of finding P21) came
 after the phases that they could touch, and the layout of this run does not have the
 latter.
+
+Release run of the partition
+----------------------------
+
+After the run, ``signoff run signoff/sfd_chan.toml --release`` (6 jobs, about 23
+minutes) on the same layout::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS sfd_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top's release run was not made, since its sign-off run fails.

@@ -99,6 +99,15 @@ the sign-off command's main figures of each level's last recorded run are in
 | TopMetal2 lines over 5 um wide at least 5 um apart over 50 um runs (TM2.bR) | closest pair 10.000 um, 111 wide lines, no violation | signoff-1 |
 | About 77,000 cells (15,000 a partition, 17,000 top) | 21,866 logic cells a partition (23,478 with buffers and ties, 28,583 placed), 61,441 logic cells of the top's own (80,713 placed), 148,905 in all; the planned sizes were corrected at the first synthesis | signoff-1 |
 
+## Release
+
+No release has been made. Release 1.0 needs both levels to pass
+`signoff run --release`, and the top does not sign off. The partition passes
+`signoff run signoff/sfd_chan.toml --release` on the layout of run `signoff-1` with
+SIGNOFF PASS, 30 checks, its record check among them. The top's release run was not
+made, since its sign-off run of `signoff-1` fails on DRC and has its load limit open,
+and the release bars admit no open item.
+
 ## Verification
 
 The top testbench (`tb/sfd_top_tb.sv`) was written from the specification and checks
