@@ -103,12 +103,14 @@ CHAN_VIEW_PARASITICS = $(BUILD)/view_parasitics/sfd_chan
 chan-abstract: chan-eco
 	$(MAKE) --no-print-directory $(CHAN_ECO)/views.done
 
-$(CHAN_ECO)/views.done: $(CHAN_ECO)/eco.done flow/common/write_views.tcl
+VIEW_SCRIPTS = flow/common/write_views.tcl scripts/sta_load.tcl scripts/output_tables.tcl
+
+$(CHAN_ECO)/views.done: $(CHAN_ECO)/eco.done $(VIEW_SCRIPTS)
 	rm -f $@
 	$(SIGNOFF) run signoff/sfd_chan.toml -j $(SIGNOFF_CORES) --only parasitics --out $(CHAN_VIEW_PARASITICS)
 	for corner in fast typ slow; do \
 	  $(CHAN_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=generate_views_$$corner \
-	    CORNERS=$$corner VIEW_SPEF_DIR=$(CHAN_VIEW_PARASITICS)/parasitics || exit 1; \
+	    CORNERS=$$corner VIEW_SPEF_DIR=$(CHAN_VIEW_PARASITICS)/parasitics SFD_SCRIPTS=$(CURDIR)/scripts || exit 1; \
 	done
 	touch $@
 

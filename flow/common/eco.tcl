@@ -17,6 +17,11 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner [lindex $matches 0]
 }
 
+# Nets that the repairs make or change are estimated from their placement. With no source they
+# got no wire at all (EST-0027), so the repeaters put ahead of 1 mm wires drove up to 352 fF
+# against their 300 fF limit once routed (finding P20). The read parasitics stay on the rest.
+est::set_parasitics_src placement
+
 proc net_shape {net} {
   set pins {}
   foreach iterm [$net getITerms] {
