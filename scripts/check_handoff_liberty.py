@@ -56,7 +56,7 @@ def one_table(name, table, load):
 
 
 def read_model(path, load):
-    """{(kind, port, clock port, edge): value} for clocked output arcs and setup arcs to rising edges."""
+    """{(kind, port, clock port, edge): value} for clocked output arcs and setup and recovery arcs of either edge."""
     arcs = {}
     for port, body in blocks(path.read_text(), "pin"):
         for _, timing in blocks(body, "timing"):
@@ -68,9 +68,10 @@ def read_model(path, load):
                 value = table_value(timing, ("cell_rise", "cell_fall"), load)
                 edge = "rise" if kind.group(1) == "rising_edge" else "fall"
                 arcs[("output", port, related.group(1), edge)] = value
-            elif kind.group(1) in ("setup_rising", "recovery_rising"):
+            elif kind.group(1) in ("setup_rising", "recovery_rising", "setup_falling", "recovery_falling"):
                 value = table_value(timing, ("rise_constraint", "fall_constraint"), load)
-                key = ("input", port, related.group(1), "rise")
+                edge = "rise" if kind.group(1).endswith("_rising") else "fall"
+                key = ("input", port, related.group(1), edge)
                 arcs[key] = max(value, arcs.get(key, value))
     return arcs
 

@@ -72,6 +72,18 @@ foreach clock [all_clocks] {
   set_output_delay 0.0 -clock $clock {*}$add [all_outputs]
   set add -add_delay
 }
+
+# Paths between clocks are cut, since every arc of the model relates one clock. Without the
+# SDC's bounds between clocks, OpenSTA finds no common period for clk and tck and moves such a
+# path by 100 ns or 8,300 ns, and it then hides the path of the endpoint's own clock.
+foreach launch [all_clocks] {
+  foreach capture [all_clocks] {
+    if {$launch ne $capture} {
+      set_false_path -from $launch -to $capture
+    }
+  }
+}
+
 read_spef_checked $spef $stem.spef.log
 sta::set_recovery_removal_checks_enabled 1
 
@@ -92,8 +104,9 @@ if {![regexp -line {^set_load ([0-9.]+) \[all_outputs\]$} $text -> load]} {
 }
 
 # Outputs: latest arrival after the launching edge, rising or falling, from registers and
-# latches, since a path from an input is a combinational arc of the model. Inputs: the setup or recovery window, how long before the capturing edge the port
-# must settle, for paths captured one period after the launch.
+# latches, since a path from an input is a combinational arc of the model. Inputs: the setup or
+# recovery window, how long before the capturing edge, rising or falling, the port must settle
+# after a change at the rising edge.
 set channel [open $summary.tmp w]
 puts $channel [join [list load - - - $load] \t]
 foreach port [all_outputs] {
@@ -105,7 +118,7 @@ foreach port [all_outputs] {
     }
     set edge [dict get {^ rise v fall} $mark]
     set launch [lindex [$clock waveform] [expr {$edge eq "rise" ? 0 : 1}]]
-    set arrival [expr {[$end data_arrival_time] - $launch}]
+    set arrival [expr {[[$end path] arrival] - $launch}]
     puts $channel [join [list output [get_full_name $port] [clock_port $clock] $edge [ns $arrival]] \t]
   }
 }
@@ -114,8 +127,14 @@ foreach port $inputs {
     if {![$end is_check] || [$end check_role] ni {setup recovery}} continue
     set clock [$end target_clk]
     if {[get_property $end startpoint_clock] ne $clock} continue
-    set window [expr {[$clock period] - [$end slack]}]
-    puts $channel [join [list input [get_full_name $port] [clock_port $clock] rise [ns $window]] \t]
+    set launch [lindex [$clock waveform] 0]
+    set capture [[$end target_clk_edge] time]
+    if {$capture <= $launch} {
+      set capture [expr {$capture + [$clock period]}]
+    }
+    set edge [dict get {^ rise v fall} [[$end target_clk_edge] transition]]
+    set window [expr {$capture - $launch - [$end slack]}]
+    puts $channel [join [list input [get_full_name $port] [clock_port $clock] $edge [ns $window]] \t]
   }
 }
 close $channel

@@ -158,6 +158,14 @@ awk '/pin\("?dout"?\)/ { inside = 1 } inside && /values/ && !done { sub(/"[-0-9.
   "$work/case.lib" >"$work/slow_arc.lib"
 expect fail liberty_edited_arc "output dout: model" -- liberty_check "$work/slow_arc.lib"
 
+awk '/pin\("?tdo"?\)/ { inside = 1 } inside && /values/ && !done { sub(/"[-0-9.]+/, "\"9.9"); done = 1 } { print }' \
+  "$work/case.lib" >"$work/slow_tck_arc.lib"
+expect fail liberty_edited_tck_arc "output tdo: model" -- liberty_check "$work/slow_tck_arc.lib"
+
+awk '/pin\("?tdi"?\)/ { inside = 1 } inside && /setup_falling/ { falling = 1 }
+  falling && /values/ && !done { sub(/"[-0-9.]+/, "\"1.5"); done = 1 } { print }' "$work/case.lib" >"$work/late_falling_setup.lib"
+expect fail liberty_edited_falling_setup "input tdi: model" -- liberty_check "$work/late_falling_setup.lib"
+
 # Manifest
 mkdir -p "$work/views/hand_case"
 for name in hand_case.odb hand_case.gds hand_case.lef hand_case.v hand_case.pg.v; do
