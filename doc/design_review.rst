@@ -601,25 +601,31 @@ run that covers the fix.
        78 outputs are more than 10 ps fast (run ``signoff-1``), and the top is
        built and signed off with these views.
      - medium
-     - Open. The hand-off's model writer times each output table again on the
-       netlist with its extracted parasitics (``retime_output_tables`` in
-       ``scripts/write_handoff_views.tcl``), which brings the worst error to
-       3.3 ps at slow. The partition's view stage does not use it yet, since
-       new views would mean building the top again from synthesis. Until then
-       the flat timing, on both levels' netlists and parasitics, times the real
-       paths.
-     - ``make chan-handoff`` (its Liberty check fails on the present views) and
-       ``make flat-timing``, run ``signoff-1``
+     - Fixed in the flow. The partition's view stage now times each clocked
+       output table again on the netlist with the corner's extraction, with
+       the same procedure as the hand-off's model writer
+       (``scripts/output_tables.tcl``). On the partition of ``signoff-1`` the
+       slow view of ``drain_rdata[43]`` went from 1.785 to 1.983 ns at the
+       smallest load. The stage also read the extraction with 16 SRAM clock
+       pins unannotated, since their names kept an escaped slash. It now
+       renames them as the extraction writes them, and stops on any pin left
+       without parasitics. The hand-off's Liberty check of the new views then
+       passes at every corner, with outputs within 3.0 ps of the netlist at
+       slow (``drain_rdata[58]``) against 197 ps before.
+     - ``make chan-handoff`` Liberty check, run ``signoff-2``
    * - P20
      - The ECO stage repairs load on global-route estimates of the nets it
        changes and routes them afterwards. In run ``signoff-1`` 6 of its
        repeaters drive more than their 300 fF limit at slow once routed, the
        worst ``wire29664/X`` at 351.7 fF (3 pins in ``top-route-5``).
      - low
-     - Open. A second repair on the extraction of the rerouted nets, or a wider
-       load margin for the ECO stage's own repeaters, is the fix; neither has
-       run.
-     - ``signoff run`` electrical check, run ``signoff-1``
+     - Fixed in the flow. The ECO read the extraction but set no source for
+       the parasitics of nets it makes itself, so its repair saw those nets
+       without wire (EST-0027). On the top of ``signoff-1`` its new buffers'
+       highest load seen was 66 fF, pins alone. ``flow/common/eco.tcl`` now
+       estimates such nets from placement and leaves the extraction on the
+       rest, and the same repair then sees 230 fF.
+     - ``signoff run`` electrical check, run ``signoff-2``
    * - P21
      - The supply grid's links across the arms are spaced evenly between the
        partitions, and their edges fell between the 5 nm steps of the
