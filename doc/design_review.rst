@@ -638,3 +638,27 @@ run that covers the fix.
        floorplan built again with it has no TopMetal2 supply coordinate off the
        grid, against 80 on the floorplan of ``signoff-1``.
      - ``signoff run`` drc check on the next build of the top
+   * - P22
+     - The ECO stage repairs fanout before its antenna repair, whose diodes
+       are loads of the nets they protect. In run ``signoff-2`` three drivers
+       end with 9 to 11 loads against the Liberty limit of 8, each with two
+       or three diodes among them (worst ``place24233/X``, 8 logic loads and
+       3 diodes, in the flow's final report of the top's ECO variant).
+     - low
+     - Open. Repairing fanout again after each antenna repair, ahead of its
+       route, is the fix; it has not run.
+     - flow report of the top's ECO variant, run ``signoff-2``
+   * - P23
+     - The clocked output tables that the view stages time again take each
+       arrival as the path's data arrival less its launching edge
+       (``scripts/output_tables.tcl``). Where the constraints leave two clocks
+       with no common period and no bound between them, OpenSTA shifts such
+       a path by the missing period, as the hand-off's Liberty check did on
+       the top before it was corrected. The partition's and top's views
+       carry their bounds between clocks, and both Liberty checks pass on
+       them, so no view of run ``signoff-2`` is affected.
+     - low
+     - Open. Taking the path's own arrival, as the check now does, is the
+       fix; it was left out of run ``signoff-2``, since a change would have
+       built the partition's views and the top again.
+     - ``make chan-handoff`` and ``make top-handoff`` Liberty checks

@@ -32,6 +32,9 @@ top-route-6         sfd_top     routed, GDS,     -2.34     -3.70   --           
 signoff-1           both        make signoff     +0.288    0       +0.005          7         0       28,583 cells and
                                 from a clean                                                         54.6% routed,
                                 checkout                                                             top FAIL: drc
+signoff-2           both        make signoff     +0.055    0       +0.032          75        --      partition PASS and
+                                resumed, top                                                         release PASS
+                                from synthesis
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -46,11 +49,13 @@ variant (its routed database before the ECO stage read -1.18 ns of setup and -0.
 of hold), its DRC column the detailed router's violations before the ECO stage. top-route-6 reports the flow's setup at global route
 after its repair, and the sign-off command's drop only. signoff-1 reports the top's full
 sign-off of its ECO variant, its overflow column the tracks that global route left to the
-detailed router, and the partition's figures equal chan-route-3's. The sign-off command's
+detailed router, and the partition's figures equal chan-route-3's. signoff-2 reports the
+partition's sign-off, and its overflow column the tracks that the top's global route and
+repairs left to the detailed router. The sign-off command's
 main figures of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,
 ``top-route-1.rst``, ``top-route-2.rst``, ``chan-route-2.rst``, ``top-route-3.rst``,
 ``chan-route-3.rst``, ``top-route-4.rst``, ``top-route-5.rst``, ``top-route-6.rst``,
-``signoff-1.rst``. Pictures of each level
+``signoff-1.rst``, ``signoff-2.rst``. Pictures of each level
 are in ``pictures/``.

@@ -12,77 +12,44 @@ BIST.
 ![sfd_top, routed](runs/pictures/sfd_top_routed_small.png)
 
 The routed top with its four partitions, two on each side of the spine, and the
-four FFT SRAMs in the spine, after its ECO stage (run `signoff-1`).
+four FFT SRAMs in the spine, after its ECO stage (run `signoff-2`).
 
 ## Status
 
 The block is **not signed off**. The partition is: its ECO variant passes the full
 `signoff run signoff/sfd_chan.toml` with SIGNOFF PASS, 29 checks in every mode and
-corner, among them setup, hold, slew, load, routing, DRC, LVS, antenna, power, drop,
-coverage, mutants and every gate-level run, and the project's scan shift, chain,
-four-state and floorplan checks pass on its final layout. This is the first
-`make signoff` from a clean checkout (run `signoff-1`, commit `4dd561c` onwards),
-and its partition figures equal those of run `chan-route-3`.
+corner, and `signoff run --release` with SIGNOFF PASS, 30 checks (run `signoff-2`).
+Its figures moved little from run `signoff-1`: setup +0.055 ns and hold +0.032 ns.
+Its timing views now time the clocked outputs with the wire inside the partition
+(finding P19), and the hand-off's Liberty check of them passes at every corner, within
+3.0 ps of the netlist where they were up to 197 ps optimistic.
 
-The top was built in the same run from synthesis with the partition's final views,
-with the clock tree of finding P11, the SRAM tie cells at their pins (P12) and the
-antenna repair at global route (P13) in its flow. Its ECO stage took 1 h 16 min
-(3 h 22 min in run `top-route-5`). In its `signoff run signoff/sfd_top.toml --record`
-on the ECO variant, setup is met in every mode and corner (+0.288 ns at slow, the
-`u_fetch` window read path, which missed by 0.135 ns before), hold too (+0.005 ns at
-fast), and the antenna, clocks, slack, structure, equivalence, crossings, grid,
-placement, parasitics and constraint checks pass. Of the timing checks only
-electrical fails, with 6 pins over their load limit at slow, worst `wire29664/X` at 351.7 fF
-against 300 fF, repeaters that the ECO stage put ahead of long wires before they were
-routed again. LVS, routing, equivalence, the rtl check, every gate-level run, coverage
-and mutants pass too, but DRC does not: 160 TopMetal2 edges lie off the 5 nm
-manufacturing grid, all on the links of the supply grid across the arms, which the
-earlier run of this grid (`top-route-6`) never took to DRC. The run's verdict is
-therefore SIGNOFF FAIL, with 28 checks passed, drc failed and electrical open. The
-grid script now snaps the links to the grid, which the floorplan built again shows
-(no TopMetal2 supply coordinate off the grid, against 80 before), but the top has not
-been routed and signed off again with it, so both misses stand in `signoff/pending`
-(findings P20 and P21).
+The top was built again in run `signoff-2` from synthesis with the new views, the
+supply grid's links on the manufacturing grid (finding P21) and an ECO stage that
+estimates the nets it makes, which left the load misses of run `signoff-1` (finding
+P20) at none in the flow's own report. That report shows a new miss: three drivers
+over the fanout limit of 8, since the ECO's antenna diodes count as loads (finding
+P22). The top's `signoff run --record` on its ECO variant had not ended when these
+figures were written, so the top's rows of the table still come from run `signoff-1`,
+whose verdict was SIGNOFF FAIL (drc failed on 160 off-grid TopMetal2 edges, electrical
+open on 6 pins over their load limit). The top has had no `--release` run.
 
-The project's scan shift, chain, four-state, floorplan and TM2.bR checks pass on the
-top's final layout: 54.6% of the top region routed, inside the derived band of 53.5
-to 57.6%, and the closest pair of wide TopMetal2 lines 10.000 um apart, against 5 um.
-Flat timing of both levels together, under the top's hand-off constraints, meets
-setup (+0.072 ns at slow) and hold (+0.009 ns at fast, -0.016 ns in run
-`top-route-5`), and the clock report puts the top's registers at 2.48 to 2.90 ns at
-slow and the partitions' at 2.44 to 2.70 ns. The hand-off views of both levels were
-written, and every SDC reads back to the sign-off slacks at every endpoint and both
-LEF abstracts match their layouts, but both Liberty checks fail: the partition's
-views are up to 197 ps optimistic at outputs (P19), and the check of the top's model
-finds no input paths at all, a fault of the check or of the top's model writer whose
-cause has not been traced.
-
-`make signoff` took 5 h 52 min from a clean checkout (19:34 to 01:26 UTC), inside the
-6 hours, and ends with a failure, since the top's sign-off run and the hand-off
-checks fail. That time includes two stops on faults of the flow, each fixed by a
-commit and resumed in the same clone (about 15 minutes in all). The top's detailed
-route (1 h 37 min on 12 threads, its last passes on Metal5 over the FFT SRAMs on few
-threads) and the partition's flow ahead of the top are the largest parts. The figures of this
-section and of the table come from that run, whose flow is that of commits `4dd561c`
-to `5a2c2db` (`runs/signoff-1.rst`); the later grid fix of finding P21 has been built
-only to the floorplan.
-
-Two findings stay open whatever the top's result. The partition's timing views give
-clock-to-output arcs up to 197 ps faster than its netlist at slow (finding P19,
-`make chan-handoff` fails its Liberty check on them); the top is built and signed off
-with those views, and the flat timing on both levels' netlists is the figure that
-times the real paths. And the top's global route now leaves 7 tracks of overflow to
-the detailed router, which the flow allows up to 20 tracks.
+`make signoff` has not yet run from a clean checkout with these fixes. Run `signoff-2`
+was `make signoff` started again in the clone of run `signoff-1` (commit `0d95d3e`
+onwards), which built again every stage whose inputs changed: the partition's ECO stage
+and views, and the whole top from synthesis. Run `signoff-1` took 5 h 52 min from a
+clean checkout, and its stage times are those to expect, with the top's detailed route
+(1 h 37 to 1 h 46 min) and ECO stage the largest parts.
 
 Open items stand in `signoff/pending` with their causes, and the review table
 (`doc/design_review.rst`) lists the findings of the routing and closure passes as P1
-to P20. Figures below come from the runs named in the table, recorded in `runs/`;
+to P21. Figures below come from the runs named in the table, recorded in `runs/`;
 the sign-off command's main figures of each level's last recorded run are in
 `runs/signoff.csv`.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.051 ns in `func` and `mbist`, +15.2 ns in `scan_shift`; top: setup +0.288 ns at slow in `func` and `mbist` (the `u_fetch` window read path), +3.38 ns in the scan modes (sign-off, extracted, ECO variants) | signoff-1 |
+| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.055 ns in `func` and `mbist` (run `signoff-2`); top: setup +0.288 ns at slow in `func` and `mbist` (the `u_fetch` window read path), +3.38 ns in the scan modes (sign-off, extracted, ECO variants) | signoff-1 |
 | Hold at slow and fast | partition +0.032 ns worst (fast), every mode; top +0.005 ns worst (fast, scan modes), +0.009 ns in `func`; flat across both levels +0.009 ns at fast | signoff-1 |
 | SRAM hold with early macro clocks (finding R9) | met at both levels in every mode and corner | signoff-1 |
 | Slew, load and fanout within Liberty's limits | partition: every pin within its limits; top: slew and fanout within, 6 pins over their load limit at slow (worst 351.7 fF against 300 fF), 1 at typical | signoff-1 |
@@ -103,10 +70,9 @@ the sign-off command's main figures of each level's last recorded run are in
 
 No release has been made. Release 1.0 needs both levels to pass
 `signoff run --release`, and the top does not sign off. The partition passes
-`signoff run signoff/sfd_chan.toml --release` on the layout of run `signoff-1` with
-SIGNOFF PASS, 30 checks, its record check among them. The top's release run was not
-made, since its sign-off run of `signoff-1` fails on DRC and has its load limit open,
-and the release bars admit no open item.
+`signoff run signoff/sfd_chan.toml --release` on its layout of run `signoff-2` with
+SIGNOFF PASS, 30 checks, its record check among them. The top's release run has not
+been made, since the release bars admit no open item.
 
 ## Verification
 
