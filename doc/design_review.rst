@@ -645,8 +645,11 @@ run that covers the fix.
        or three diodes among them (worst ``place24233/X``, 8 logic loads and
        3 diodes, in the flow's final report of the top's ECO variant).
      - low
-     - Open. Repairing fanout again after each antenna repair, ahead of its
-       route, is the fix; it has not run.
+     - Fixed in the flow, not yet in a routed layout. ``flow/common/eco.tcl``
+       runs further rounds while a driver is over its fanout limit. On the
+       top's ECO variant of ``signoff-2`` the repair of such a round put in
+       6 buffers and left no driver over, in a probe that stopped before
+       routing.
      - flow report of the top's ECO variant, run ``signoff-2``
    * - P23
      - The clocked output tables that the view stages time again take each
