@@ -639,18 +639,16 @@ run that covers the fix.
        grid, against 80 on the floorplan of ``signoff-1``.
      - ``signoff run`` drc check on the next build of the top
    * - P22
-     - The ECO stage repairs fanout before its antenna repair, whose diodes
-       are loads of the nets they protect. In run ``signoff-2`` three drivers
-       end with 9 to 11 loads against the Liberty limit of 8, each with two
-       or three diodes among them (worst ``place24233/X``, 8 logic loads and
-       3 diodes, in the flow's final report of the top's ECO variant).
-     - low
-     - Fixed in the flow, not yet in a routed layout. ``flow/common/eco.tcl``
-       runs further rounds while a driver is over its fanout limit. On the
-       top's ECO variant of ``signoff-2`` the repair of such a round put in
-       6 buffers and left no driver over, in a probe that stopped before
-       routing.
-     - flow report of the top's ECO variant, run ``signoff-2``
+     - The flow's final report of the top's ECO variant in run ``signoff-2``
+       shows three drivers at 9 to 11 loads against the Liberty fanout limit
+       of 8, each with two or three of the ECO's antenna diodes among them
+       (worst ``place24233/X``, 8 logic loads and 3 diodes).
+     - none
+     - No change. The flow's report counts a diode as a load, and the sign-off
+       command's electrical check, which judges fanout, passes all its 37
+       items on the same layout. The diodes add their pin capacitance, which
+       the load check counts.
+     - ``signoff run`` electrical check, run ``signoff-2``
    * - P23
      - The clocked output tables that the view stages time again take each
        arrival as the path's data arrival less its launching edge
