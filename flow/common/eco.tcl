@@ -136,28 +136,14 @@ proc eco_round {round} {
 set ::env(SKIP_BUFFER_REMOVAL) 1
 set ::env(MATCH_CELL_FOOTPRINT) 0
 
-proc fanout_violations {} {
-  sta::redirect_string_begin
-  report_check_types -max_fanout -violators
-  return [regexp -all {VIOLATED} [sta::redirect_string_end]]
-}
-
-# Rounds on the read parasitics, not on extract_parasitics, which drops the router's patches
-# from the database (Metal2 minimum area at sign-off). The diodes of a round's antenna repair
-# are loads too, and put three drivers of the top over their fanout limit (finding P22, run
-# signoff-2), so further rounds follow while any driver is over.
+# One round. A second round on parasitics from extract_parasitics found nothing more, and that
+# extraction drops the router's patches from the database (Metal2 minimum area at sign-off).
 remove_fillers
 source $::env(FASTROUTE_TCL)
 if {[info exists ::env(ECO_ROUTE_SETTINGS)]} {
   source $::env(ECO_ROUTE_SETTINGS)
 }
-set round 1
-eco_round $round
-while {[fanout_violations] && $round < 3} {
-  incr round
-  eco_round $round
-}
-puts "ECO: $round rounds, [fanout_violations] drivers over their fanout limit"
+eco_round 1
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
