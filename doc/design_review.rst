@@ -601,7 +601,7 @@ run that covers the fix.
        78 outputs are more than 10 ps fast (run ``signoff-1``), and the top is
        built and signed off with these views.
      - medium
-     - Fixed in the flow. The partition's view stage now times each clocked
+     - Fixed. The partition's view stage now times each clocked
        output table again on the netlist with the corner's extraction, with
        the same procedure as the hand-off's model writer
        (``scripts/output_tables.tcl``). On the partition of ``signoff-1`` the
@@ -619,12 +619,13 @@ run that covers the fix.
        repeaters drive more than their 300 fF limit at slow once routed, the
        worst ``wire29664/X`` at 351.7 fF (3 pins in ``top-route-5``).
      - low
-     - Fixed in the flow. The ECO read the extraction but set no source for
+     - Fixed. The ECO read the extraction but set no source for
        the parasitics of nets it makes itself, so its repair saw those nets
        without wire (EST-0027). On the top of ``signoff-1`` its new buffers'
        highest load seen was 66 fF, pins alone. ``flow/common/eco.tcl`` now
        estimates such nets from placement and leaves the extraction on the
-       rest, and the same repair then sees 230 fF.
+       rest, and the same repair then sees 230 fF. The top's sign-off of
+       ``signoff-2`` has no pin over its load limit.
      - ``signoff run`` electrical check, run ``signoff-2``
    * - P21
      - The supply grid's links across the arms are spaced evenly between the
@@ -633,11 +634,11 @@ run that covers the fix.
        off-grid TopMetal2 edges on them; run ``top-route-6``, which introduced
        the links, had checked only the drop.
      - medium
-     - Fixed in the flow, not yet in a routed layout. ``flow/sfd_top/supply_taps.tcl``
-       snaps each link to the technology's manufacturing grid; the top's
-       floorplan built again with it has no TopMetal2 supply coordinate off the
-       grid, against 80 on the floorplan of ``signoff-1``.
-     - ``signoff run`` drc check on the next build of the top
+     - Fixed. ``flow/sfd_top/supply_taps.tcl`` snaps each link to the
+       technology's manufacturing grid. The top built again with it has no
+       TopMetal2 supply coordinate off the grid (80 on the floorplan of
+       ``signoff-1``), and its sign-off DRC passes.
+     - ``signoff run`` drc check, run ``signoff-2``
    * - P22
      - The flow's final report of the top's ECO variant in run ``signoff-2``
        shows three drivers at 9 to 11 loads against the Liberty fanout limit

@@ -32,9 +32,9 @@ top-route-6         sfd_top     routed, GDS,     -2.34     -3.70   --           
 signoff-1           both        make signoff     +0.288    0       +0.005          7         0       28,583 cells and
                                 from a clean                                                         54.6% routed,
                                 checkout                                                             top FAIL: drc
-signoff-2           both        make signoff     +0.055    0       +0.032          75        --      partition PASS and
-                                resumed, top                                                         release PASS
-                                from synthesis
+signoff-2           both        make signoff     +0.220    0       +0.019          75        0       both levels
+                                resumed, top                                                         SIGNOFF PASS,
+                                from synthesis                                                       54.7% routed
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -50,8 +50,8 @@ of hold), its DRC column the detailed router's violations before the ECO stage. 
 after its repair, and the sign-off command's drop only. signoff-1 reports the top's full
 sign-off of its ECO variant, its overflow column the tracks that global route left to the
 detailed router, and the partition's figures equal chan-route-3's. signoff-2 reports the
-partition's sign-off, and its overflow column the tracks that the top's global route and
-repairs left to the detailed router. The sign-off command's
+top's full sign-off of its ECO variant, and its overflow column the tracks that the
+top's global route and repairs left to the detailed router. The sign-off command's
 main figures of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,

@@ -105,5 +105,37 @@ of the ECO's antenna diodes among its loads (finding P22)::
     fanout29499/X                             8      9        (VIOLATED)
     u_ifft/u_butterfly/three.b_total[13]$_DFFE_PP_/Q      8      9        (VIOLATED)
 
-The top's ``signoff run signoff/sfd_top.toml --record`` started at 07:14 UTC with the
-pending list empty.
+The sign-off command counts no diode as a fanout load, and its electrical check passes
+these drivers (``u_ifft/u_butterfly/three.b_total[13]$_DFFE_PP_/Q``, 7 loads, is its
+worst), so the flow's count needs no repair.
+
+``signoff run signoff/sfd_top.toml --record`` (10 jobs, 52 minutes, from 07:14 UTC with
+the pending list empty, beside the top's checks and both workloads' drop)::
+
+    PASS  electrical   37 of 37 items passed, 372 s
+    PASS  slack        84 of 84 items passed, 378 s
+    PASS  clocks       38 of 38 items passed, 747 s
+    PASS  drc          3 of 3 items passed, 3081 s
+    SIGNOFF PASS sfd_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=============================  ====================  ====================
+Figure                         signoff-1             signoff-2
+=============================  ====================  ====================
+Setup, slow                    +0.288 ns             +0.220 ns
+Setup, scan modes              +3.38 ns              +4.64 ns
+Hold, worst                    +0.005 ns             +0.019 ns
+Load misses, slow              6                     0
+Antenna nets                   0                     0
+Register bus port skew         0.194 ns              0.163 ns
+Drop, BIST (VDD, VSS)          0.622%, 0.761%        0.624%, 0.761%
+Drop, sweep (VDD, VSS)         0.641%, 0.774%        0.639%, 0.772%
+Routed utilization, top        54.6%                 54.7%
+DRC                            160 off-grid edges    pass
+Verdict                        SIGNOFF FAIL          SIGNOFF PASS
+=============================  ====================  ====================
+
+The worst setup path is still the window read from ``u_fetch/window_index[0]`` to
+``u_fetch/weight[0]``. ``make top-final-checks`` passes (scan shift through all 20
+chains, chains of 750 and 751 flops with 4.60% of the signal wiring, four-state,
+floorplan at 54.7% routed, TM2.bR with the closest wide pair 10.000 um apart), as do
+both workloads' drop and the pin table check.

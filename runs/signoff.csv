@@ -5,35 +5,35 @@ sfd_chan,bench_profile_cycles,2236
 sfd_chan,bench_sweep_cycles,196666
 sfd_chan,bench_sweep_from_ns,1.64907e+06
 sfd_chan,bench_sweep_to_ns,1.81573e+06
-sfd_chan,cell_area_um2,386269
+sfd_chan,cell_area_um2,386355
 sfd_chan,core_area_um2,1.36497e+06
 sfd_chan,die_area_um2,1.38502e+06
 sfd_chan,excepted_endpoints,828
 sfd_chan,exceptions,8
-sfd_chan,hold_slack_ns,0.032098
+sfd_chan,hold_slack_ns,0.032112
 sfd_chan,max_delays_ns,48.333
 sfd_chan,period_ns,8.333
-sfd_chan,power_mw,98.9882
-sfd_chan,setup_slack_ns,0.051336
+sfd_chan,power_mw,98.992
+sfd_chan,setup_slack_ns,0.05498
 sfd_chan,synth_cells,23478
 sfd_chan,timed_endpoints,20178
-sfd_chan,wire_length_um,1.68693e+06
+sfd_chan,wire_length_um,1.68694e+06
 sfd_top,bench_bist_from_ns,35707
 sfd_top,bench_bist_to_ns,74963
 sfd_top,bench_profile_cycles,2236
 sfd_top,bench_sweep_cycles,196666
 sfd_top,bench_sweep_from_ns,1.64907e+06
 sfd_top,bench_sweep_to_ns,1.81573e+06
-sfd_top,cell_area_um2,1.14579e+06
+sfd_top,cell_area_um2,1.14817e+06
 sfd_top,core_area_um2,8.40389e+06
 sfd_top,die_area_um2,8.45353e+06
-sfd_top,excepted_endpoints,15112
+sfd_top,excepted_endpoints,15092
 sfd_top,exceptions,12
-sfd_top,hold_slack_ns,0.004674
+sfd_top,hold_slack_ns,0.018682
 sfd_top,max_delays_ns,48.333
 sfd_top,period_ns,8.333
-sfd_top,power_mw,524.347
-sfd_top,setup_slack_ns,0.28803
+sfd_top,power_mw,525.571
+sfd_top,setup_slack_ns,0.219875
 sfd_top,synth_cells,65648
-sfd_top,timed_endpoints,74068
-sfd_top,wire_length_um,4.8103e+06
+sfd_top,timed_endpoints,74058
+sfd_top,wire_length_um,4.82661e+06

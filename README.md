@@ -16,7 +16,7 @@ four FFT SRAMs in the spine, after its ECO stage (run `signoff-2`).
 
 ## Status
 
-The block is **not signed off**. The partition is: its ECO variant passes the full
+Both levels sign off in run `signoff-2`. The partition: its ECO variant passes the full
 `signoff run signoff/sfd_chan.toml` with SIGNOFF PASS, 29 checks in every mode and
 corner, and `signoff run --release` with SIGNOFF PASS, 30 checks (run `signoff-2`).
 Its figures moved little from run `signoff-1`: setup +0.055 ns and hold +0.032 ns.
@@ -24,15 +24,14 @@ Its timing views now time the clocked outputs with the wire inside the partition
 (finding P19), and the hand-off's Liberty check of them passes at every corner, within
 3.0 ps of the netlist where they were up to 197 ps optimistic.
 
-The top was built again in run `signoff-2` from synthesis with the new views, the
-supply grid's links on the manufacturing grid (finding P21) and an ECO stage that
-estimates the nets it makes, which left the load misses of run `signoff-1` (finding
-P20) at none in the flow's own report. That report shows a new miss: three drivers
-over the fanout limit of 8, since the ECO's antenna diodes count as loads (finding
-P22). The top's `signoff run --record` on its ECO variant had not ended when these
-figures were written, so the top's rows of the table still come from run `signoff-1`,
-whose verdict was SIGNOFF FAIL (drc failed on 160 off-grid TopMetal2 edges, electrical
-open on 6 pins over their load limit). The top has had no `--release` run.
+The top signs off too. It was built again in run `signoff-2` from synthesis with the
+new views, the supply grid's links on the manufacturing grid (finding P21) and an ECO
+stage that estimates the nets it makes (finding P20). `signoff run
+signoff/sfd_top.toml --record` on its ECO variant gives SIGNOFF PASS, 30 checks:
+setup +0.220 ns at slow (the `u_fetch` window read path), hold +0.019 ns, no pin over
+its slew, load or fanout limit, DRC and LVS clean, no antenna, and the register bus
+port skew 0.163 ns. The top's `--release` run and the hand-off of this layout had not
+ended when these figures were written, so the block is not yet released.
 
 `make signoff` has not yet run from a clean checkout with these fixes. Run `signoff-2`
 was `make signoff` started again in the clone of run `signoff-1` (commit `0d95d3e`
@@ -41,30 +40,30 @@ and views, and the whole top from synthesis. Run `signoff-1` took 5 h 52 min fro
 clean checkout, and its stage times are those to expect, with the top's detailed route
 (1 h 37 to 1 h 46 min) and ECO stage the largest parts.
 
-Open items stand in `signoff/pending` with their causes, and the review table
+`signoff/pending` holds no open item, and the review table
 (`doc/design_review.rst`) lists the findings of the routing and closure passes as P1
-to P21. Figures below come from the runs named in the table, recorded in `runs/`;
+to P23. Figures below come from the runs named in the table, recorded in `runs/`;
 the sign-off command's main figures of each level's last recorded run are in
 `runs/signoff.csv`.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.055 ns in `func` and `mbist` (run `signoff-2`); top: setup +0.288 ns at slow in `func` and `mbist` (the `u_fetch` window read path), +3.38 ns in the scan modes (sign-off, extracted, ECO variants) | signoff-1 |
-| Hold at slow and fast | partition +0.032 ns worst (fast), every mode; top +0.005 ns worst (fast, scan modes), +0.009 ns in `func`; flat across both levels +0.009 ns at fast | signoff-1 |
-| SRAM hold with early macro clocks (finding R9) | met at both levels in every mode and corner | signoff-1 |
-| Slew, load and fanout within Liberty's limits | partition: every pin within its limits; top: slew and fanout within, 6 pins over their load limit at slow (worst 351.7 fF against 300 fF), 1 at typical | signoff-1 |
+| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.055 ns in `func` and `mbist`; top: setup +0.220 ns at slow in `func` and `mbist` (the `u_fetch` window read path), +4.64 ns in the scan modes (sign-off, extracted, ECO variants) | signoff-2 |
+| Hold at slow and fast | partition +0.032 ns worst (fast), every mode; top +0.019 ns worst (fast, scan modes), +0.048 ns in `func`; flat across both levels +0.009 ns at fast (`signoff-1`) | signoff-2 |
+| SRAM hold with early macro clocks (finding R9) | met at both levels in every mode and corner | signoff-2 |
+| Slew, load and fanout within Liberty's limits | every pin within its limits at both levels, every mode and corner (6 load misses at the top in `signoff-1`) | signoff-2 |
 | One profile per 3,000 cycles | 2,236 cycles | bench `+test=workload` |
 | One 64-pair sweep per 197,000 cycles | 196,666 cycles | bench `+test=workload` |
-| Utilization 54% in partitions and top region | partition 55.1% routed, top region 54.6% routed, both inside the derived band of 53.5 to 57.6% | signoff-1 |
+| Utilization 54% in partitions and top region | partition 55.1% routed (`signoff-1`), top region 54.7% routed, both inside the derived band of 53.5 to 57.6% | signoff-2 |
 | Plain channels at most 40 um | widest 15.4 um | signoff-1 |
-| Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087%; top: BIST of all 20 SRAMs 524.3 mW, 0.622% (VDD) and 0.761% (VSS); full-rate sweep 520.4 mW, 0.641% and 0.774% | signoff-1 |
-| 20 scan chains within 5% of the longest | partition 4 chains of 519 and 520 flops; top 20 chains of 750 and 751, balance 99.9%, routed | signoff-1 |
-| Scan nets under 5% of signal wirelength | partition 1.83%, top 4.54%, routed | chan-route-3, signoff-1 |
-| Lockup latch at every chain crossing, no shift hold violation | partition: latch before every `scan_out`, shift hold +0.032 ns; top: a latch at each of the 16 crossings and before every `scan_out`, shift hold +0.005 ns | signoff-1 |
-| No control output unknown after reset (four-state) | both levels' final netlists pass, `scan_out` gated by `scan_en` | signoff-1 |
+| Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087% (`signoff-1`); top: BIST of all 20 SRAMs 525.6 mW, 0.624% (VDD) and 0.761% (VSS); full-rate sweep 521.3 mW, 0.639% and 0.772% | signoff-2 |
+| 20 scan chains within 5% of the longest | partition 4 chains of 519 and 520 flops; top 20 chains of 750 and 751, balance 99.9%, routed | signoff-2 |
+| Scan nets under 5% of signal wirelength | partition 1.83% (`chan-route-3`), top 4.60%, routed | signoff-2 |
+| Lockup latch at every chain crossing, no shift hold violation | partition: latch before every `scan_out`, shift hold +0.032 ns; top: a latch at each of the 16 crossings and before every `scan_out`, shift hold +0.019 ns | signoff-2 |
+| No control output unknown after reset (four-state) | both levels' final netlists pass, `scan_out` gated by `scan_en` | signoff-2 |
 | March C- BIST on all 20 SRAMs through the TAP | passes in RTL simulation and in every gate-level run of both levels' synthesized and final netlists | bench `+test=bist`, signoff-1 |
-| TopMetal2 lines over 5 um wide at least 5 um apart over 50 um runs (TM2.bR) | closest pair 10.000 um, 111 wide lines, no violation | signoff-1 |
-| About 77,000 cells (15,000 a partition, 17,000 top) | 21,866 logic cells a partition (23,478 with buffers and ties, 28,583 placed), 61,441 logic cells of the top's own (80,713 placed), 148,905 in all; the planned sizes were corrected at the first synthesis | signoff-1 |
+| TopMetal2 lines over 5 um wide at least 5 um apart over 50 um runs (TM2.bR) | closest pair 10.000 um, no violation; sign-off DRC clean, with the grid's links on the 5 nm grid | signoff-2 |
+| About 77,000 cells (15,000 a partition, 17,000 top) | 21,866 logic cells a partition (23,478 with buffers and ties, 28,582 placed), 61,441 logic cells of the top's own (80,653 placed), 148,905 in all; the planned sizes were corrected at the first synthesis | signoff-2 |
 
 ## Release
 
