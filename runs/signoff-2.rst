@@ -139,3 +139,19 @@ The worst setup path is still the window read from ``u_fetch/window_index[0]`` t
 chains, chains of 750 and 751 flops with 4.60% of the signal wiring, four-state,
 floorplan at 54.7% routed, TM2.bR with the closest wide pair 10.000 um apart), as do
 both workloads' drop and the pin table check.
+
+Hand-off and flat timing
+------------------------
+
+``make handoff`` (13 minutes) writes the 46 views of both levels and passes every check:
+the SDC of each mode and corner reads back to the sign-off slacks, both LEF abstracts
+match their layouts, and both Liberty models match their netlists' port timing at every
+corner (the top's at slow: 387 arcs, outputs within 3.1 ps at ``tdo``). The flat timing
+of both levels under the top's hand-off constraints meets setup (+0.076 ns at slow) and
+hold (+0.037 ns at fast). The clock report gives the top's registers 2.57 to 2.94 ns at
+slow and the partitions' 2.45 to 2.69 ns.
+
+The run ended at 08:19 UTC, 5 h 42 min after its start, with every part after the
+resume passing (``build/logs/wall.txt``). The 8 minutes of the stop and the start of the
+top's sign-off on the old layout, stopped by hand when the flow had failed, are in that
+time.

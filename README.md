@@ -30,15 +30,23 @@ stage that estimates the nets it makes (finding P20). `signoff run
 signoff/sfd_top.toml --record` on its ECO variant gives SIGNOFF PASS, 30 checks:
 setup +0.220 ns at slow (the `u_fetch` window read path), hold +0.019 ns, no pin over
 its slew, load or fanout limit, DRC and LVS clean, no antenna, and the register bus
-port skew 0.163 ns. The top's `--release` run and the hand-off of this layout had not
-ended when these figures were written, so the block is not yet released.
+port skew 0.163 ns. Every project check passes on both final layouts: scan shift
+through all 20 chains, chains and lockup latches, four-state, floorplan (54.7% of the
+top region routed), TM2.bR (closest wide pair 10.000 um), both workloads' drop, the pin
+table, and flat timing of both levels together under the top's hand-off constraints
+(setup +0.076 ns at slow, hold +0.037 ns at fast). The clock report puts the top's
+registers at 2.57 to 2.94 ns at slow and the partitions' at 2.45 to 2.69 ns. The
+hand-off views of both levels pass all their checks: every SDC reads back to the
+sign-off slacks, both LEF abstracts match their layouts, and both Liberty models are
+within 3.1 ps of their netlists' port timing at every corner.
 
 `make signoff` has not yet run from a clean checkout with these fixes. Run `signoff-2`
 was `make signoff` started again in the clone of run `signoff-1` (commit `0d95d3e`
 onwards), which built again every stage whose inputs changed: the partition's ECO stage
-and views, and the whole top from synthesis. Run `signoff-1` took 5 h 52 min from a
-clean checkout, and its stage times are those to expect, with the top's detailed route
-(1 h 37 to 1 h 46 min) and ECO stage the largest parts.
+and views, and the whole top from synthesis. It took 5 h 42 min, from 02:37 to 08:19
+UTC, with one stop at the top's detailed route. Run `signoff-1` took 5 h 52 min from a
+clean checkout, and the top's detailed route (1 h 37 to 1 h 46 min) and ECO stage
+(1 h 16 to 1 h 25 min) are the largest parts of both.
 
 `signoff/pending` holds no open item, and the review table
 (`doc/design_review.rst`) lists the findings of the routing and closure passes as P1
@@ -49,7 +57,7 @@ the sign-off command's main figures of each level's last recorded run are in
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
 | 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.055 ns in `func` and `mbist`; top: setup +0.220 ns at slow in `func` and `mbist` (the `u_fetch` window read path), +4.64 ns in the scan modes (sign-off, extracted, ECO variants) | signoff-2 |
-| Hold at slow and fast | partition +0.032 ns worst (fast), every mode; top +0.019 ns worst (fast, scan modes), +0.048 ns in `func`; flat across both levels +0.009 ns at fast (`signoff-1`) | signoff-2 |
+| Hold at slow and fast | partition +0.032 ns worst (fast), every mode; top +0.019 ns worst (fast, scan modes), +0.048 ns in `func`; flat across both levels +0.037 ns at fast | signoff-2 |
 | SRAM hold with early macro clocks (finding R9) | met at both levels in every mode and corner | signoff-2 |
 | Slew, load and fanout within Liberty's limits | every pin within its limits at both levels, every mode and corner (6 load misses at the top in `signoff-1`) | signoff-2 |
 | One profile per 3,000 cycles | 2,236 cycles | bench `+test=workload` |
