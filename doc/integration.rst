@@ -17,7 +17,8 @@ Pins
 The pin table is written from the top's final DEF by ``scripts/pin_table.py``
 (``make pin-table``), and ``make pin-table-check`` fails when the table in these
 notes differs from what that DEF gives. The table below comes from the routed top of
-run ``signoff-1``, and ``make signoff`` holds it to the DEF of that run's ECO variant.
+run ``signoff-1``, and ``make signoff`` held it to the DEF of the ECO variant of run
+``signoff-2``, which it matches.
 The signal pins are those of runs ``top-route-5`` and ``top-route-6``.
 
 Every signal pin is a 0.2 um wide rectangle that runs 1.0 um in from the die edge,
@@ -73,9 +74,9 @@ Port budgets count from the mean clock arrival at the block's registers, at each
 corner. The block's Liberty views carry the real arcs from the ``clk`` pin, tree
 latency included, so the SoC's own timing checks the boundary directly. The budgets
 below hold as long as the SoC's clock reaches its port registers close to the
-block's mean arrival. In run ``signoff-1`` that mean is 2.68 ns after the ``clk``
-pin at the slow corner, with the top's registers from 2.48 to 2.90 ns and the
-partitions' from 2.44 to 2.70 ns, and 1.18 ns at the fast corner
+block's mean arrival. In run ``signoff-2`` that mean is 2.66 ns after the ``clk``
+pin at the slow corner, with the top's registers from 2.57 to 2.94 ns and the
+partitions' from 2.45 to 2.69 ns, and 1.19 ns at the fast corner
 (``make clock-report``).
 
 Resets
@@ -150,7 +151,7 @@ TopMetal1, which the top joins from TopMetal2.
 Each tap is a 30 um wide TopMetal2 spur from the die edge across its rail's first
 four straps, with its pin over the spur's end and the first strap (review finding
 P10). Each VSS tap stands 40 um east of a VDD tap, so the spurs of a pair are 10 um
-apart. In the DEF of run ``signoff-1`` the taps are these.
+apart. In the DEF of run ``signoff-2`` the taps are these.
 
 =====  =====  ==================================================  ================
 Net    Edge   Tap centres, x (um)                                 Pin (um)
@@ -167,7 +168,7 @@ VSS    south  1414.640, 1664.630, 1800.300, 1935.970, 2185.980    30.000 x 33.78
 
 Where the chip grid meets the taps, TopMetal2 lines wider than 5 um must keep 5 um
 apart if they run side by side for more than 50 um (the kit's rule TM2.bR). The
-block's own closest such pair is 10.000 um apart in run ``signoff-1``
+block's own closest such pair is 10.000 um apart in run ``signoff-2``
 (``scripts/check_tm2_spacing.py`` on its GDS).
 
 The static IR drop limit is 2% of the supply at 1.25 times the heavier workload,
@@ -182,8 +183,8 @@ activity from a simulation without cell delays.
 ==========================  ===============  ========  ========  ========  ================
 Workload                    Level and taps   Power     VDD drop  VSS drop  Run
 ==========================  ===============  ========  ========  ========  ================
-BIST of all 20 SRAMs        Top, TopMetal2   524.3 mW  0.622%    0.761%    ``signoff-1``
-Full-rate sweep             Top, TopMetal2   520.4 mW  0.641%    0.774%    ``signoff-1``
+BIST of all 20 SRAMs        Top, TopMetal2   525.6 mW  0.624%    0.761%    ``signoff-2``
+Full-rate sweep             Top, TopMetal2   521.3 mW  0.639%    0.772%    ``signoff-2``
 BIST of all 20 SRAMs        Partition        99.0 mW   0.087%    0.074%    ``signoff-1``
 Full-rate sweep             Partition        30.5 mW   0.077%    0.064%    ``chan-route-2``
 ==========================  ===============  ========  ========  ========  ================
@@ -287,7 +288,7 @@ Scan
 Scan has 20 chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted under
 ``scan_en`` and captured on ``clk`` at 25 MHz for stuck-at patterns. Chains 0 to 3
 hold only the top's registers. Chain 4 + 4n + j starts with a segment of the top's
-registers and continues through chain j of ``u_chan<n>``. In run ``signoff-1``
+registers and continues through chain j of ``u_chan<n>``. In run ``signoff-2``
 chains 0 to 10 are 751 flip-flops long and chains 11 to 19 are 750, from partition
 chains of 520, 519, 519 and 519 and top segments of 230 to 232, so a load takes 751
 shift cycles (30.0 us at 25 MHz). A lockup latch sits at each of the 16 crossings
@@ -361,33 +362,31 @@ above, and ``make pin-table-check`` holds the pin table to the top's final DEF.
 What was run
 ------------
 
-Both levels were built from a clean checkout by ``make signoff`` (run ``signoff-1``).
-The partition is signed off, with SIGNOFF PASS on its ECO variant. The top's sign-off
-of its ECO variant ends SIGNOFF FAIL, with 160 TopMetal2 edges off the manufacturing
-grid (finding P21) and 6 pins over their load limit (finding P20). Its results that bear on integration are these, each
-an open item in ``signoff/pending`` unless it passes.
+Both levels were last built by ``make signoff`` in run ``signoff-2``, which took up the
+partition's routed database of run ``signoff-1`` (a clean checkout) and built its ECO
+stage and views and the whole top again. Both levels' ECO variants pass the sign-off
+command with SIGNOFF PASS. The results that bear on integration are these.
 
 ===================================  ==================================================
-Item                                 Result in run ``signoff-1``
+Item                                 Result in run ``signoff-2``
 ===================================  ==================================================
-Setup, slow, ``func`` and ``mbist``  +0.288 ns, the ``u_fetch`` window read path
-Setup, scan modes                    +3.38 ns
-Hold, every mode and corner          +0.005 ns (fast, scan modes)
-Hold, both levels flat, fast         +0.009 ns
-Load limit                           6 pins over at slow, worst 351.7 fF against 300 fF
+Setup, slow, ``func`` and ``mbist``  +0.220 ns, the ``u_fetch`` window read path
+Setup, scan modes                    +4.64 ns
+Hold, every mode and corner          +0.019 ns (fast, scan modes)
+Both levels flat                     setup +0.076 ns at slow, hold +0.037 ns at fast
+Slew, load and fanout limits         Pass
 Clocks, port skew and slew           Pass
 Antenna, routing                     Pass
-LVS                                  Pass
-DRC                                  160 TopMetal2 edges off the 5 nm grid
+LVS, DRC                             Pass
 Scan chains, shift simulation        Pass (``make top-final-checks``)
 TM2.bR spacing                       10.000 um closest, against 5 um
 Pin table                            Matches the DEF (``make pin-table-check``)
-Hand-off views                       SDC readback and LEF pass; Liberty
-                                     checks fail at both levels
+Hand-off views                       SDC readback, LEF and Liberty checks pass at
+                                     both levels
 ===================================  ==================================================
 
 Memory BIST passes in the top testbench on the RTL and in the gate-level runs of the
-sign-off command on both levels' synthesized and final netlists (run ``signoff-1``). Those runs use the project's own model of the SRAM
+sign-off command on both levels' synthesized and final netlists (run ``signoff-2``). Those runs use the project's own model of the SRAM
 macro (``tb/models/sram_fault_model.sv``), so they show the engines, the hand-over
 and the TAP path, and not the macro itself. The power and drop figures are
 estimates, as stated under Power.
