@@ -82,6 +82,17 @@ Wall time of the top's stages::
 Placement, the clock tree and global route took longer than in ``signoff-1`` beside the
 partition's sign-off and release runs and short probes of the fixes above.
 
+Release runs
+------------
+
+After the run, on the same layouts, ``signoff run signoff/sfd_chan.toml --release``
+(3 jobs, 43 minutes, beside the top's flow) and ``signoff run signoff/sfd_top.toml
+--release`` (8 jobs, 28 minutes, beside the hand-off)::
+
+    SIGNOFF PASS sfd_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS sfd_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 Commits
 -------
 

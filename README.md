@@ -75,11 +75,23 @@ the sign-off command's main figures of each level's last recorded run are in
 
 ## Release
 
-No release has been made. Release 1.0 needs both levels to pass
-`signoff run --release`, and the top does not sign off. The partition passes
-`signoff run signoff/sfd_chan.toml --release` on its layout of run `signoff-2` with
-SIGNOFF PASS, 30 checks, its record check among them. The top's release run has not
-been made, since the release bars admit no open item.
+Release 1.0 is the block as built and signed off in run `signoff-2`, whose layouts come
+from the flow of commits `0d95d3e` to `4b59fcd` (`runs/signoff-2.rst`). Both levels pass
+the release bars on those layouts:
+
+| Level | `signoff run --release` | Setup, slow | Hold, worst |
+| --- | --- | --- | --- |
+| `sfd_chan` | SIGNOFF PASS, 30 checks | +0.055 ns | +0.032 ns |
+| `sfd_top` | SIGNOFF PASS, 31 checks | +0.220 ns | +0.019 ns |
+
+`make signoff` took 5 h 42 min in that run, which took up the partition's routed
+database of run `signoff-1` and built everything after it again. The hand-off views of
+both levels (46, with their manifest) come from `make handoff` in the same run, and
+`signoff/pending` is empty. Open at this release: the layouts have not yet been built
+by one `make signoff` from a clean checkout at this commit, and findings P23 (a hazard
+of the view stage's output tables that no view of this release shows) and the
+global-route overflow of 75 tracks that the detailed router cleared stand as noted in
+the review table and the run record.
 
 ## Verification
 
