@@ -30,7 +30,7 @@ stage that estimates the nets it makes (finding P20). `signoff run
 signoff/sfd_top.toml --record` on its ECO variant gives SIGNOFF PASS, 30 checks:
 setup +0.220 ns at slow (the `u_fetch` window read path), hold +0.019 ns, no pin over
 its slew, load or fanout limit, DRC and LVS clean, no antenna, and the register bus
-port skew 0.163 ns. Every project check passes on both final layouts: scan shift
+port skew 0.163 ns. Its `--release` run passes with 31 checks. Every project check passes on both final layouts: scan shift
 through all 20 chains, chains and lockup latches, four-state, floorplan (54.7% of the
 top region routed), TM2.bR (closest wide pair 10.000 um), both workloads' drop, the pin
 table, and flat timing of both levels together under the top's hand-off constraints
