@@ -410,13 +410,19 @@ names the run that showed it.
        GDS while the router's check passes.
      - medium
      - An antenna diode stands beside each partition input and each gate that a
-       partition drives (``flow/sfd_top/pre_global_route.tcl``). Open:
-       the sign-off command does not check the partition's inputs, for want of
-       antenna values in its LEF, and a stricter copy of the kit's antenna deck
-       has not been run on the top's GDS.
+       partition drives (``flow/sfd_top/pre_global_route.tcl``). The sign-off
+       command does not check the partition's inputs, for want of antenna values
+       in its LEF. A stricter copy of the kit's antenna deck, which counts no
+       diode that only a higher metal joins, was run once outside the flow on the final
+       GDS of the top of run ``signoff-2`` (38 minutes, 4.6 GB): it flags no net
+       at a partition's edge, and one net inside a partition copy
+       (``u_chan2/u_normalizer/net6998``, a mux select) at a ratio of 200.2
+       against 200 on Metal4 and above, which the kit's own deck and the
+       sign-off antenna check pass. That probe is not part of ``make signoff``.
      - Runs ``top-route-3``, ``top-route-4`` and ``top-route-5`` place them
        (910 in ``top-route-5``); the top's other antenna misses, 476 nets in the
-       routed layout of ``top-route-5``, are left to its ECO stage
+       routed layout of ``top-route-5``, are left to its ECO stage; the strict
+       deck's probe on the top of run ``signoff-2``
    * - P7
      - The partition's outline follows its synthesized area. A later synthesis
        came out one site (0.48 um) narrower, which moves every port on the spine

@@ -164,5 +164,5 @@ slow and the partitions' 2.45 to 2.69 ns.
 
 The run ended at 08:19 UTC, 5 h 42 min after its start, with every part after the
 resume passing (``build/logs/wall.txt``). The 8 minutes of the stop and the start of the
-top's sign-off on the old layout, stopped by hand when the flow had failed, are in that
+top's sign-off on the old layout, stopped when the flow had failed, are in that
 time.
