@@ -35,6 +35,10 @@ signoff-1           both        make signoff     +0.288    0       +0.005       
 signoff-2           both        make signoff     +0.220    0       +0.019          75        0       both levels
                                 resumed, top                                                         SIGNOFF PASS,
                                 from synthesis                                                       54.7% routed
+signoff-3           both        make signoff     +0.220    0       +0.019          75        0       both levels
+                                from a clean                                                         SIGNOFF PASS,
+                                checkout,                                                            54.7% routed
+                                5 h 13 min
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -51,11 +55,12 @@ after its repair, and the sign-off command's drop only. signoff-1 reports the to
 sign-off of its ECO variant, its overflow column the tracks that global route left to the
 detailed router, and the partition's figures equal chan-route-3's. signoff-2 reports the
 top's full sign-off of its ECO variant, and its overflow column the tracks that the
-top's global route and repairs left to the detailed router. The sign-off command's
+top's global route and repairs left to the detailed router; signoff-3 the same figures,
+from one ``make signoff`` in a clean checkout, whose layouts equal signoff-2's. The sign-off command's
 main figures of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,
 ``top-route-1.rst``, ``top-route-2.rst``, ``chan-route-2.rst``, ``top-route-3.rst``,
 ``chan-route-3.rst``, ``top-route-4.rst``, ``top-route-5.rst``, ``top-route-6.rst``,
-``signoff-1.rst``, ``signoff-2.rst``. Pictures of each level
+``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``. Pictures of each level
 are in ``pictures/``.
