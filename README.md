@@ -12,41 +12,43 @@ BIST.
 ![sfd_top, routed](runs/pictures/sfd_top_routed_small.png)
 
 The routed top with its four partitions, two on each side of the spine, and the
-four FFT SRAMs in the spine, after its ECO stage (run `signoff-2`).
+four FFT SRAMs in the spine, after its ECO stage (runs `signoff-2` and `signoff-3`, whose layouts are the same).
 
 ## Status
 
-Both levels sign off in run `signoff-2`. The partition: its ECO variant passes the full
-`signoff run signoff/sfd_chan.toml` with SIGNOFF PASS, 29 checks in every mode and
-corner, and `signoff run --release` with SIGNOFF PASS, 30 checks (run `signoff-2`).
-Its figures moved little from run `signoff-1`: setup +0.055 ns and hold +0.032 ns.
-Its timing views now time the clocked outputs with the wire inside the partition
-(finding P19), and the hand-off's Liberty check of them passes at every corner, within
-3.0 ps of the netlist where they were up to 197 ps optimistic.
+Both levels are signed off by one `make signoff` from a clean checkout (run
+`signoff-3`, commit `df59123`, 5 h 13 min from 09:31 to 14:45 UTC on 2026-12-27, with
+no stop). Its layouts equal those of run `signoff-2` and Release 1.0: the top's final
+DEF is byte for byte the same, and the GDS files differ only in their time stamps.
 
-The top signs off too. It was built again in run `signoff-2` from synthesis with the
-new views, the supply grid's links on the manufacturing grid (finding P21) and an ECO
-stage that estimates the nets it makes (finding P20). `signoff run
-signoff/sfd_top.toml --record` on its ECO variant gives SIGNOFF PASS, 30 checks:
-setup +0.220 ns at slow (the `u_fetch` window read path), hold +0.019 ns, no pin over
-its slew, load or fanout limit, DRC and LVS clean, no antenna, and the register bus
-port skew 0.163 ns. Its `--release` run passes with 31 checks. Every project check passes on both final layouts: scan shift
-through all 20 chains, chains and lockup latches, four-state, floorplan (54.7% of the
-top region routed), TM2.bR (closest wide pair 10.000 um), both workloads' drop, the pin
-table, and flat timing of both levels together under the top's hand-off constraints
-(setup +0.076 ns at slow, hold +0.037 ns at fast). The clock report puts the top's
-registers at 2.57 to 2.94 ns at slow and the partitions' at 2.45 to 2.69 ns. The
-hand-off views of both levels pass all their checks: every SDC reads back to the
-sign-off slacks, both LEF abstracts match their layouts, and both Liberty models are
-within 3.1 ps of their netlists' port timing at every corner.
+The partition: its ECO variant passes the full `signoff run signoff/sfd_chan.toml`
+with SIGNOFF PASS, 29 checks in every mode and corner, with setup +0.055 ns and hold
++0.032 ns, and `signoff run --release` with SIGNOFF PASS, 30 checks (on the same layout
+in run `signoff-2`). Its timing views time the clocked outputs with the wire inside
+the partition (finding P19), and the hand-off's Liberty check of them passes at every
+corner, within 3.0 ps of the netlist.
 
-`make signoff` has not yet run from a clean checkout with these fixes. Run `signoff-2`
-was `make signoff` started again in the clone of run `signoff-1` (commit `0d95d3e`
-onwards), which built again every stage whose inputs changed: the partition's ECO stage
-and views, and the whole top from synthesis. It took 5 h 42 min, from 02:37 to 08:19
-UTC, with one stop at the top's detailed route. Run `signoff-1` took 5 h 52 min from a
-clean checkout, and the top's detailed route (1 h 37 to 1 h 46 min) and ECO stage
-(1 h 16 to 1 h 25 min) are the largest parts of both.
+The top: `signoff run signoff/sfd_top.toml --record` on its ECO variant gives SIGNOFF
+PASS, 30 checks: setup +0.220 ns at slow (the `u_fetch` window read path), hold
++0.019 ns, no pin over its slew, load or fanout limit, DRC and LVS clean, no antenna,
+and the register bus port skew 0.163 ns. Its `--release` run passes with 31 checks.
+Every project check passes on both final layouts: scan shift through all 20 chains,
+chains and lockup latches, four-state, floorplan (54.7% of the top region routed),
+TM2.bR (closest wide pair 10.000 um), both workloads' drop, the pin table, and flat
+timing of both levels together under the top's hand-off constraints (setup +0.076 ns
+at slow, hold +0.037 ns at fast). The clock report puts the top's registers at 2.57 to
+2.94 ns at slow and the partitions' at 2.45 to 2.69 ns. The hand-off views of both
+levels pass all their checks: every SDC reads back to the sign-off slacks, both LEF
+abstracts match their layouts, and both Liberty models are within 3.1 ps of their
+netlists' port timing at every corner.
+
+The installed `signoff` is version 1.6d; on the layouts of `signoff-2` it gives SIGNOFF
+PASS at both levels with the same figures (`runs/signoff-3.rst`). Still open, as
+listed in the review table: finding P23 (a hazard of the view stage's output tables
+that no view shows), the 75 tracks of overflow that the repairs after global route
+leave to the detailed router, which clears them, and the strict antenna deck, run
+once outside the flow, which finds one net inside a partition at a ratio of 200.2
+against 200 that the kit's own deck passes (finding P6).
 
 `signoff/pending` holds no open item, and the review table
 (`doc/design_review.rst`) lists the findings of the routing and closure passes as P1
@@ -56,22 +58,22 @@ the sign-off command's main figures of each level's last recorded run are in
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
-| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.055 ns in `func` and `mbist`; top: setup +0.220 ns at slow in `func` and `mbist` (the `u_fetch` window read path), +4.64 ns in the scan modes (sign-off, extracted, ECO variants) | signoff-2 |
-| Hold at slow and fast | partition +0.032 ns worst (fast), every mode; top +0.019 ns worst (fast, scan modes), +0.048 ns in `func`; flat across both levels +0.037 ns at fast | signoff-2 |
-| SRAM hold with early macro clocks (finding R9) | met at both levels in every mode and corner | signoff-2 |
-| Slew, load and fanout within Liberty's limits | every pin within its limits at both levels, every mode and corner (6 load misses at the top in `signoff-1`) | signoff-2 |
+| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition: setup +0.055 ns in `func` and `mbist`; top: setup +0.220 ns at slow in `func` and `mbist` (the `u_fetch` window read path), +4.64 ns in the scan modes (sign-off, extracted, ECO variants) | signoff-2, signoff-3 |
+| Hold at slow and fast | partition +0.032 ns worst (fast), every mode; top +0.019 ns worst (fast, scan modes), +0.048 ns in `func`; flat across both levels +0.037 ns at fast | signoff-2, signoff-3 |
+| SRAM hold with early macro clocks (finding R9) | met at both levels in every mode and corner | signoff-2, signoff-3 |
+| Slew, load and fanout within Liberty's limits | every pin within its limits at both levels, every mode and corner (6 load misses at the top in `signoff-1`) | signoff-2, signoff-3 |
 | One profile per 3,000 cycles | 2,236 cycles | bench `+test=workload` |
 | One 64-pair sweep per 197,000 cycles | 196,666 cycles | bench `+test=workload` |
-| Utilization 54% in partitions and top region | partition 55.1% routed (`signoff-1`), top region 54.7% routed, both inside the derived band of 53.5 to 57.6% | signoff-2 |
+| Utilization 54% in partitions and top region | partition 55.1% routed (`signoff-1`), top region 54.7% routed, both inside the derived band of 53.5 to 57.6% | signoff-2, signoff-3 |
 | Plain channels at most 40 um | widest 15.4 um | signoff-1 |
-| Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087% (`signoff-1`); top: BIST of all 20 SRAMs 525.6 mW, 0.624% (VDD) and 0.761% (VSS); full-rate sweep 521.3 mW, 0.639% and 0.772% | signoff-2 |
-| 20 scan chains within 5% of the longest | partition 4 chains of 519 and 520 flops; top 20 chains of 750 and 751, balance 99.9%, routed | signoff-2 |
-| Scan nets under 5% of signal wirelength | partition 1.83% (`chan-route-3`), top 4.60%, routed | signoff-2 |
-| Lockup latch at every chain crossing, no shift hold violation | partition: latch before every `scan_out`, shift hold +0.032 ns; top: a latch at each of the 16 crossings and before every `scan_out`, shift hold +0.019 ns | signoff-2 |
-| No control output unknown after reset (four-state) | both levels' final netlists pass, `scan_out` gated by `scan_en` | signoff-2 |
+| Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087% (`signoff-1`); top: BIST of all 20 SRAMs 525.6 mW, 0.624% (VDD) and 0.761% (VSS); full-rate sweep 521.3 mW, 0.639% and 0.772% | signoff-2, signoff-3 |
+| 20 scan chains within 5% of the longest | partition 4 chains of 519 and 520 flops; top 20 chains of 750 and 751, balance 99.9%, routed | signoff-2, signoff-3 |
+| Scan nets under 5% of signal wirelength | partition 1.83% (`chan-route-3`), top 4.60%, routed | signoff-2, signoff-3 |
+| Lockup latch at every chain crossing, no shift hold violation | partition: latch before every `scan_out`, shift hold +0.032 ns; top: a latch at each of the 16 crossings and before every `scan_out`, shift hold +0.019 ns | signoff-2, signoff-3 |
+| No control output unknown after reset (four-state) | both levels' final netlists pass, `scan_out` gated by `scan_en` | signoff-2, signoff-3 |
 | March C- BIST on all 20 SRAMs through the TAP | passes in RTL simulation and in every gate-level run of both levels' synthesized and final netlists | bench `+test=bist`, signoff-1 |
-| TopMetal2 lines over 5 um wide at least 5 um apart over 50 um runs (TM2.bR) | closest pair 10.000 um, no violation; sign-off DRC clean, with the grid's links on the 5 nm grid | signoff-2 |
-| About 77,000 cells (15,000 a partition, 17,000 top) | 21,866 logic cells a partition (23,478 with buffers and ties, 28,582 placed), 61,441 logic cells of the top's own (80,653 placed), 148,905 in all; the planned sizes were corrected at the first synthesis | signoff-2 |
+| TopMetal2 lines over 5 um wide at least 5 um apart over 50 um runs (TM2.bR) | closest pair 10.000 um, no violation; sign-off DRC clean, with the grid's links on the 5 nm grid | signoff-2, signoff-3 |
+| About 77,000 cells (15,000 a partition, 17,000 top) | 21,866 logic cells a partition (23,478 with buffers and ties, 28,582 placed), 61,441 logic cells of the top's own (80,653 placed), 148,905 in all; the planned sizes were corrected at the first synthesis | signoff-2, signoff-3 |
 
 ## Release
 
@@ -84,14 +86,14 @@ the release bars on those layouts:
 | `sfd_chan` | SIGNOFF PASS, 30 checks | +0.055 ns | +0.032 ns |
 | `sfd_top` | SIGNOFF PASS, 31 checks | +0.220 ns | +0.019 ns |
 
-`make signoff` took 5 h 42 min in that run, which took up the partition's routed
-database of run `signoff-1` and built everything after it again. The hand-off views of
-both levels (46, with their manifest) come from `make handoff` in the same run, and
-`signoff/pending` is empty. Open at this release: the layouts have not yet been built
-by one `make signoff` from a clean checkout at this commit, and findings P23 (a hazard
-of the view stage's output tables that no view of this release shows) and the
-global-route overflow of 75 tracks that the detailed router cleared stand as noted in
-the review table and the run record.
+`make signoff` built the same layouts again from a clean checkout at commit `df59123`
+in run `signoff-3` (5 h 13 min, `runs/signoff-3.rst`), with SIGNOFF PASS at both
+levels and every project check passing. The hand-off views of both levels (46, with
+their manifest) come from `make handoff` in that run, and `signoff/pending` is empty.
+Open at this release: finding P23 (a hazard of the view stage's output tables that no
+view of this release shows), the global-route overflow of 75 tracks that the detailed
+router clears, and the strict antenna probe's one net at 200.2 against 200 (finding
+P6), as noted in the review table and the run records.
 
 ## Verification
 
