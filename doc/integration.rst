@@ -17,8 +17,10 @@ Pins
 The pin table is written from the top's final DEF by ``scripts/pin_table.py``
 (``make pin-table``), and ``make pin-table-check`` fails when the table in these
 notes differs from what that DEF gives. The table below comes from the routed top of
-run ``signoff-1``, and ``make signoff`` held it to the DEF of the ECO variant of run
-``signoff-2``, which it matches.
+run ``signoff-1``, and ``make signoff`` held it to the DEF of the ECO variant of runs
+``signoff-2`` and ``signoff-3``, which it matches. Run ``signoff-3``, one ``make
+signoff`` from a clean checkout, rebuilt the layouts of ``signoff-2`` exactly (the same
+final DEF), so the figures of ``signoff-2`` in these notes are also its own.
 The signal pins are those of runs ``top-route-5`` and ``top-route-6``.
 
 Every signal pin is a 0.2 um wide rectangle that runs 1.0 um in from the die edge,
