@@ -31,7 +31,24 @@ Partition
 ---------
 
 The partition's flow, ECO stage and timing views took 50 minutes on 12 threads, from
-09:31:40 to 10:21:49 UTC. Its three timing views are byte for byte those of
+09:31:40 to 10:21:49 UTC::
+
+    ===============  ==========
+    Stage            signoff-3
+    ===============  ==========
+    synthesis        0:00:24
+    floorplan        0:00:22
+    placement        0:03:39
+    clock tree       0:01:04
+    global route     0:02:26
+    detailed route   0:27:09
+    fill and report  0:01:58
+    eco stage        0:09:15
+    timing views     0:03:52
+    ===============  ==========
+
+The ECO stage's time includes the sign-off command's extraction that it reads, and the
+views were written one corner a session. Its three timing views are byte for byte those of
 ``signoff-2``, and its GDS differs from that run's only in the time stamp of its
 header, so the flow repeats exactly at the pinned thread count.
 
