@@ -81,8 +81,8 @@ The top's stages took, from its synthesis at 10:21:49 UTC on 12 threads::
 Every stage repeated ``signoff-2``'s results: the repairs after global route left the
 same 75 tracks over capacity, which the detailed route cleared in 28 passes, and the
 ECO stage found the same -0.492 ns of setup and -0.630 ns of hold on the sign-off
-extraction and made the same repair (169 buffers, 4 setup and 6 hold buffers, 132
-diodes, 1,346 nets rerouted). The stages ran faster than in ``signoff-2`` since nothing
+extraction and made the same repair (169 buffers, 4 setup and 6 hold buffers, 1,346
+nets rerouted), with antenna repairs of 132, 43 and 4 diodes. The stages ran faster than in ``signoff-2`` since nothing
 but the partition's sign-off run and one 3-job sign-off run shared the machine.
 
 ``signoff run signoff/sfd_top.toml --record`` (10 jobs, 44 minutes, beside the top's
@@ -125,8 +125,8 @@ layouts, and both Liberty models match their netlists' port timing at every corn
 
     sfd_chan_slow.lib: 219 arcs against the netlist at 0.01 pF, tolerance 10 ps
       outputs: 78, largest difference -3.0 ps at drain_rdata[58]
-    sfd_top_fast.lib: 387 arcs against the netlist at 0.01 pF, tolerance 10 ps
-      outputs: 171, largest difference -1.1 ps at s_axil_rresp[1]
+    sfd_top_slow.lib: 387 arcs against the netlist at 0.01 pF, tolerance 10 ps
+      outputs: 171, largest difference -3.1 ps at tdo
 
 The flat timing of both levels under the top's hand-off constraints::
 
