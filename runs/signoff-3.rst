@@ -21,7 +21,8 @@ The first phase, the partition's flow to its views (``make chan-abstract``), wri
 line there; its time below is from its logs.
 
 The flow, constraints and RTL are those of ``df59123`` throughout; the commits made
-during the run changed only the review table and this record. The thread counts were
+during the run and after it changed only the review table, the README, the integration
+notes and the run records. The thread counts were
 those that ``make signoff`` pins, and nothing else ran on the machine beside it except
 two sign-off runs of the layouts of ``signoff-2`` (3 jobs each, from 09:32 and 11:06
 UTC, see below) and the strict antenna deck's probe on that run's top (one thread,
@@ -151,3 +152,15 @@ signoff/sfd_top.toml`` (3 jobs, 89 minutes) gave::
     SIGNOFF PASS sfd_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 with the figures of ``signoff-2`` (top setup +0.220 ns, hold +0.019 ns, 525.6 mW).
+
+Release runs
+------------
+
+After the run, on its layouts, ``signoff run signoff/sfd_chan.toml --release`` (6 jobs)
+and ``signoff run signoff/sfd_top.toml --release`` (8 jobs), side by side, each with its
+own output folder, ended at 15:04 and 15:12 UTC::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS sfd_chan: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS sfd_top: 31 passed; not applicable: frozen, rebuilt, faults

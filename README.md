@@ -78,8 +78,10 @@ the sign-off command's main figures of each level's last recorded run are in
 ## Release
 
 Release 1.0 is the block as built and signed off in run `signoff-2`, whose layouts come
-from the flow of commits `0d95d3e` to `4b59fcd` (`runs/signoff-2.rst`). Both levels pass
-the release bars on those layouts:
+from the flow of commits `0d95d3e` to `4b59fcd` (`runs/signoff-2.rst`), and built again,
+equal, by one `make signoff` from a clean checkout of `df59123` in run `signoff-3`. Both
+levels pass the release bars on the layouts of both runs (`signoff` 1.6d on those of
+`signoff-3`):
 
 | Level | `signoff run --release` | Setup, slow | Hold, worst |
 | --- | --- | --- | --- |
