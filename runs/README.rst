@@ -39,6 +39,10 @@ signoff-3           both        make signoff     +0.220    0       +0.019       
                                 from a clean                                                         SIGNOFF PASS,
                                 checkout,                                                            54.7% routed
                                 5 h 13 min
+signoff-4           both        make signoff     +0.220    0       +0.019          75        0       both levels
+                                on a second                                                          SIGNOFF PASS,
+                                machine,                                                             54.7% routed
+                                7 h 07 min
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -56,7 +60,9 @@ sign-off of its ECO variant, its overflow column the tracks that global route le
 detailed router, and the partition's figures equal chan-route-3's. signoff-2 reports the
 top's full sign-off of its ECO variant, and its overflow column the tracks that the
 top's global route and repairs left to the detailed router; signoff-3 the same figures,
-from one ``make signoff`` in a clean checkout, whose layouts equal signoff-2's. The sign-off command's
+from one ``make signoff`` in a clean checkout, whose layouts equal signoff-2's, and
+signoff-4 the same again, from a clean checkout of a later commit with the same flow on a
+second machine. The sign-off command's
 main figures of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,

@@ -28,6 +28,10 @@ export SYNTH_ARGS = -noabc
 # The SDC computes its period per mode, so synthesis is given the functional one
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export ABC_AREA = 1
+# Brent-Kung adders and Booth-coded multipliers at both levels, in place of the flow's default
+# Kogge-Stone adders. Release 1.0's synthesis took 61,442 logic cells at the top and 21,866 in the
+# partition with Kogge-Stone, against 56,101 and 19,006 with this recipe (run area-study-1).
+export SYNTH_OPERATIONS_ARGS = -booth
 export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan

@@ -92,6 +92,10 @@ levels pass the release bars on the layouts of both runs (`signoff` 1.6d on thos
 in run `signoff-3` (5 h 13 min, `runs/signoff-3.rst`), with SIGNOFF PASS at both
 levels and every project check passing. The hand-off views of both levels (46, with
 their manifest) come from `make handoff` in that run, and `signoff/pending` is empty.
+A later `make signoff` at commit `9741440`, in a fresh clone with no lock folder beside
+it on a second machine of the same kind, built the same layouts again with SIGNOFF PASS
+at both levels (run `signoff-4`, `runs/signoff-4.rst`). It took 7 h 07 min, so the wall
+time depends on the machine: 5 h 13 min and 7 h 07 min for the same flow.
 Open at this release: finding P23 (a hazard of the view stage's output tables that no
 view of this release shows), the global-route overflow of 75 tracks that the detailed
 router clears, and the strict antenna probe's one net at 200.2 against 200 (finding
