@@ -85,7 +85,8 @@ Port                      Bits   Dir  Meaning
 ``dwell_addr``            11     in   ``{bank, step, antenna}``, with ``dwell_end``
 ``dwell_last``            1      in   Last dwell of the sweep, with ``dwell_end``
 ``dwell_last_done``       1      out  One-cycle pulse once the last dwell's word is written
-``norm_valid``            1      in   One-cycle pulse with a coefficient
+``norm_valid``            1      in   One-cycle pulse with a coefficient, in the window
+                                      that the specification gives (Partition memory)
 ``norm_coef_i``           18     in   Mantissa of the real part of C
 ``norm_coef_q``           18     in   Mantissa of the imaginary part of C
 ``norm_exp``              6      in   Shared exponent ``e``, signed

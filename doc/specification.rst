@@ -301,14 +301,41 @@ top drains the other. The ``bank_writer`` writes each normalized word at the add
 that came with its ``dwell_end``, and pulses ``dwell_last_done`` once the word marked
 ``dwell_last`` is in the SRAM.
 
+The ``normalizer`` makes the eight 40 x 18 products of a dwell one term at a time with
+a single 44-bit adder. Each of the four results of a word (``Yi`` and ``Yq`` of
+channel 0, then of channel 1) takes 18 steps of one cycle, which add the two
+products of its pair digit by digit over the nine radix-4 Booth digits of the
+coefficient, lowest digit first, so 72 steps make a word. The accumulator starts each
+result at the rounding half 2^(n-1), and the cycle after its last step shifts it by
+``n`` and saturates. The steps read the lanes' dump registers in place, one dump per
+step, and the normalizer keeps no copy of them. Its last step must come before the
+lanes take the next dwell's sums.
+
 The normalization of a dwell starts in the cycle after ``norm_valid`` at the
-partition port and takes 15 cycles with one time-shared real multiplier, eight
-40 x 18 products in eight cycles. ``norm_valid`` must therefore arrive between 5 and
-``f`` - 5 cycles after its ``dwell_end``, where ``f`` is the next dwell's length,
-and consecutive pulses must be at least 15 cycles apart. The top sends it 35 cycles
-after ``dwell_end``. The word is written to the macro 18 cycles after ``norm_valid``,
-on the same edge as ``dwell_last_done`` leaves the partition, so the last word of a
-sweep is in its SRAM 53 cycles after the last ``dwell_end``.
+partition port. With ``dwell_end`` high at the port in cycle 0, ``norm_valid`` in
+cycle ``k`` and ``f`` the next dwell's length, the steps fall as follows:
+
+=================================================  =======================
+Event                                              Cycle
+=================================================  =======================
+The dump registers hold the dwell's sums           5 to ``f`` + 4
+The dump waits for its coefficient                 from 6
+The normalization starts                           ``k`` + 1
+The 72 steps read the dumps, one per cycle         ``k`` + 2 to ``k`` + 73
+The last result is shifted and saturated           ``k`` + 74
+The word leaves the normalizer for the bank write  ``k`` + 75
+=================================================  =======================
+
+``norm_valid`` must therefore arrive between 5 and ``f`` - 69 cycles after its
+``dwell_end``, 5 to 123 at the shortest dwell. An earlier pulse finds no dump waiting
+and is lost, and a later one reads some of the next dwell's sums. Consecutive pulses must be at least 74 cycles apart, which this window
+gives for consecutive dwells, and the ``normalizer`` flags a start during a running
+normalization by an assertion. ``norm_exp`` must lie between -16 and 23, the range
+that ``norm_coef`` gives, and the ``normalizer`` flags any other value by an
+assertion. The top sends ``norm_valid`` 35 cycles after ``dwell_end``. The word is
+written to the macro 77 cycles after ``norm_valid``, on the same edge as
+``dwell_last_done`` leaves the partition, so the last word of a sweep is in its SRAM
+112 cycles after the last ``dwell_end``.
 
 The ``drain`` port reads one word per cycle at ``drain_addr`` when ``drain_req`` is
 high, and returns it on ``drain_rdata`` with ``drain_rvalid``, in request order,
@@ -327,8 +354,8 @@ the last dwell ends at the ``fe_`` ports. ``STATUS[1]`` is high while ``fetch`` 
 ``ifft`` is busy or ``m_axis_tvalid`` is high.
 
 The first sweep after reset fills bank 0 and has nothing to drain. At the shortest
-dwell the wait is the normalization and write of the last dwell, 58 cycles, so a
-sweep takes 196,666 cycles. With two FFT multipliers at the shortest dwell the FFT is
+dwell the wait is the normalization and write of the last dwell, 117 cycles, so a
+sweep takes 196,725 cycles. With two FFT multipliers at the shortest dwell the FFT is
 slower than the sweep, the wait is long, and this is normal operation, not an error.
 
 FFT schedule and memory

@@ -27,7 +27,7 @@ proc output_timing {port} {
       set edge [dict get {^ rising v falling} $mark]
       set launch [lindex [$clock waveform] [expr {$edge eq "rising" ? 0 : 1}]]
       set key [list [clock_port $clock] ${edge}_edge cell_$transition]
-      set arrival [expr {([$end data_arrival_time] - $launch) * 1e9}]
+      set arrival [expr {([[$end path] arrival] - $launch) * 1e9}]
       if {![dict exists $found $key] || $arrival > [dict get $found $key]} {
         dict set found $key $arrival
       }

@@ -14,7 +14,7 @@ module sfd_top_m2_tb;
   localparam int BLANK = 32;
 
   // Swap wait of the first sweep, which has nothing to drain: the last dwell's normalization and write
-  localparam int FIRST_SWAP_WAIT = 58;
+  localparam int FIRST_SWAP_WAIT = 117;
 
   // Cycles per profile of the FFT schedule at two multipliers, and what fetch may add before each load
   localparam int PROFILE_SCHEDULE = 4018;
