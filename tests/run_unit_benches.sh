@@ -69,8 +69,8 @@ bench() {
 bench sfd_sram_tb - $SRAM_FILES $GATE_MODEL rtl/sfd_check_start.sv rtl/sfd_sync.sv rtl/sfd_clkgate.sv rtl/sfd_sram.sv \
   rtl/mbist_march.sv tb/unit/sfd_sram_tb.sv
 bench demod_lane_tb - rtl/demod_lane.sv tb/unit/demod_lane_tb.sv
-bench normalizer_tb - rtl/sfd_check_start.sv rtl/normalizer.sv tb/unit/normalizer_tb.sv
-bench sfd_chan_tb - $SRAM_FILES $GATE_MODEL $PARTITION tb/unit/sfd_chan_tb.sv
+bench normalizer_tb "- +verilator+seed+2" rtl/sfd_check_start.sv rtl/normalizer.sv tb/unit/normalizer_tb.sv
+bench sfd_chan_tb "- +verilator+seed+2 +verilator+seed+3" $SRAM_FILES $GATE_MODEL $PARTITION tb/unit/sfd_chan_tb.sv
 
 # Top units; ifft_tb has its own runner, tests/run_ifft_tb.sh
 bench axis_out_tb - rtl/axis_out.sv tb/unit/axis_out_tb.sv

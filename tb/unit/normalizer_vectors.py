@@ -73,6 +73,30 @@ def main():
             if -(1 << 39) <= x < (1 << 39):
                 lines.append(record([(x, 0), (0, -x)], 1 << coefficient_shift, 0, e))
 
+    # Both sides of every saturation bound at every exponent, on Yi of channel 0 and Yq of
+    # channel 1. With ci = 131071 and cq = -131070, a * 131071 + b * 131070 = x has a solution
+    # with a and b near x / 262141, so products up to 2^56 stay within 40-bit dumps.
+    for e in range(-16, 24):
+        n = 18 + e
+        for bound in [32767, 32768, -32768, -32769]:
+            for below in [0, 1]:
+                x = (bound << n) - (1 << (n - 1)) - below
+                t = -(2 * x) // 262141
+                a = x + 131070 * t
+                b = -x - 131071 * t
+                assert a * 131071 + b * 131070 == x
+                assert max(abs(a), abs(b)) < (1 << 39)
+                lines.append(record([(a, b), (-b, a)], 131071, -131070, e))
+                lines.append(record([(-a, -b), (b, -a)], -131071, 131070, e))
+
+    # Bit patterns of the coefficient digits and of the dumps at their extremes
+    coefficients = [-(1 << 17), (1 << 17) - 1, 0x15555, -0x15556, 0xAAAA, -0xAAAB, 0x10001, -0x10001, 1, -1, 0]
+    dumps = [-(1 << 39), (1 << 39) - 1, 0x5555555555, -0x5555555556, 0x2AAAAAAAAA, -0x2AAAAAAAAB, 1, -1, 0]
+    for _ in range(300):
+        e = rng.choice([-16, -1, 0, 1, 22, 23, rng.randint(-16, 23)])
+        pair = [(rng.choice(dumps), rng.choice(dumps)) for _ in range(2)]
+        lines.append(record(pair, rng.choice(coefficients), rng.choice(coefficients), e))
+
     OUTPUT.write_text("\n".join(lines) + "\n")
     print(f"{len(lines) - 1} vectors written to {OUTPUT.relative_to(ROOT)}")
 
