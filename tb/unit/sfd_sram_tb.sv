@@ -189,6 +189,13 @@ module sfd_sram_tb;
     end else if (macro_after_change) begin
       check(!dut.u_macro.A_MEN && !dut.u_macro.A_BIST_MEN, "macro enable high at the edge after an A_BIST_EN change");
     end
+    // Each access is a read or a write on the port that A_BIST_EN selects, never both
+    if (dut.u_macro.A_MEN === 1'b1 && dut.u_macro.A_BIST_EN === 1'b0) begin
+      check(dut.u_macro.A_REN !== dut.u_macro.A_WEN, "A_REN and A_WEN equal at a functional access");
+    end
+    if (dut.u_macro.A_BIST_MEN === 1'b1 && dut.u_macro.A_BIST_EN === 1'b1) begin
+      check(dut.u_macro.A_BIST_REN !== dut.u_macro.A_BIST_WEN, "A_BIST_REN and A_BIST_WEN equal at a BIST access");
+    end
     macro_after_change = (dut.u_macro.A_BIST_EN !== macro_bist_enable);
     macro_bist_enable = dut.u_macro.A_BIST_EN;
     macro_enabled = dut.u_macro.A_MEN || dut.u_macro.A_BIST_MEN;
