@@ -22,7 +22,6 @@
     "rtl/seq.sv",
     "rtl/nco.sv",
     "rtl/fetch.sv",
-    "rtl/ifft_compressor.sv",
     "rtl/ifft_multiplier.sv",
     "rtl/ifft_product_sum.sv",
     "rtl/ifft_twiddle.sv",

@@ -3,7 +3,9 @@
 // are taken from the SRAM read data three cycles after the read request and the results are ready
 // seven cycles after it, for every MULTIPLIERS value. With three multipliers the complex product is
 // wr(br + bi) - bi(wr + wi) and wr(br + bi) + br(wi - wr); with two, the real part of p is made in
-// the first cycle and the imaginary part in the second.
+// the first cycle and the imaginary part in the second. Every subtracted product is made with its
+// coefficient negated and one product of each sum adds the rounding constant, so the product sums
+// only add.
 
 module ifft_butterfly #(
   parameter int MULTIPLIERS = 4
@@ -20,20 +22,28 @@ module ifft_butterfly #(
 );
 
   localparam int PRODUCT_WIDTH = 46;
+  localparam logic [PRODUCT_WIDTH-1:0] ROUNDING = PRODUCT_WIDTH'(1) << 13;
 
-  logic [1:0]  select_b;
+  logic [63:0] member_low;
+  logic [63:0] member_high;
+  logic [63:0] selected_a;
   logic [63:0] selected_b;
   logic [63:0] operand_b;
   logic [31:0] b_real;
   logic [31:0] b_imag;
 
-  // Operands; point b is in the other SRAM of the same pair
-  assign select_b = operand_select ^ 2'b10;
-  assign selected_b = read_data[64 * select_b +: 64];
+  // Operands. Points a and b are the two SRAMs of the pair that select bit 0 names, and bit 1
+  // tells which of them holds a.
+  assign member_low = operand_select[0] ? read_data[64 +: 64] : read_data[0 +: 64];
+  assign member_high = operand_select[0] ? read_data[192 +: 64] : read_data[128 +: 64];
+  assign selected_a = operand_select[1] ? member_high : member_low;
+  assign selected_b = operand_select[1] ? member_low : member_high;
 
+  // Each operand is used in the cycle after its load, so the registers load in every cycle,
+  // except b with two multipliers, which holds it for both halves of the product
   always_ff @(posedge clk) begin
-    if (operand_load) begin
-      operand_a <= read_data[64 * operand_select +: 64];
+    operand_a <= selected_a;
+    if (operand_load || MULTIPLIERS != 2) begin
       operand_b <= selected_b;
     end
   end
@@ -63,7 +73,8 @@ module ifft_butterfly #(
 
     ifft_multiplier #(
       .DATA_WIDTH(32),
-      .PRODUCT_WIDTH(PRODUCT_WIDTH)
+      .PRODUCT_WIDTH(PRODUCT_WIDTH),
+      .OFFSET(ROUNDING)
     ) u_real_real (
       .clk(clk),
       .data(b_real),
@@ -74,7 +85,8 @@ module ifft_butterfly #(
 
     ifft_multiplier #(
       .DATA_WIDTH(32),
-      .PRODUCT_WIDTH(PRODUCT_WIDTH)
+      .PRODUCT_WIDTH(PRODUCT_WIDTH),
+      .NEGATE(1'b1)
     ) u_imag_imag (
       .clk(clk),
       .data(b_imag),
@@ -85,7 +97,8 @@ module ifft_butterfly #(
 
     ifft_multiplier #(
       .DATA_WIDTH(32),
-      .PRODUCT_WIDTH(PRODUCT_WIDTH)
+      .PRODUCT_WIDTH(PRODUCT_WIDTH),
+      .OFFSET(ROUNDING)
     ) u_real_imag (
       .clk(clk),
       .data(b_real),
@@ -109,7 +122,6 @@ module ifft_butterfly #(
       .PRODUCT_WIDTH(PRODUCT_WIDTH)
     ) u_real (
       .clk(clk),
-      .subtract(1'b1),
       .first_sum(real_real_sum),
       .first_carry(real_real_carry),
       .second_sum(imag_imag_sum),
@@ -121,7 +133,6 @@ module ifft_butterfly #(
       .PRODUCT_WIDTH(PRODUCT_WIDTH)
     ) u_imag (
       .clk(clk),
-      .subtract(1'b0),
       .first_sum(real_imag_sum),
       .first_carry(real_imag_carry),
       .second_sum(imag_real_sum),
@@ -157,9 +168,7 @@ module ifft_butterfly #(
 
     // br + bi needs 33 bits; wi - wr and wr + wi fit 16 bits for every table entry
     always_ff @(posedge clk) begin
-      if (operand_load) begin
-        b_total <= {selected_b[31], selected_b[31:0]} + {selected_b[63], selected_b[63:32]};
-      end
+      b_total <= {selected_b[31], selected_b[31:0]} + {selected_b[63], selected_b[63:32]};
     end
 
     always_ff @(posedge clk) begin
@@ -170,7 +179,8 @@ module ifft_butterfly #(
 
     ifft_multiplier #(
       .DATA_WIDTH(33),
-      .PRODUCT_WIDTH(PRODUCT_WIDTH)
+      .PRODUCT_WIDTH(PRODUCT_WIDTH),
+      .OFFSET(ROUNDING)
     ) u_total (
       .clk(clk),
       .data(b_total),
@@ -192,7 +202,8 @@ module ifft_butterfly #(
 
     ifft_multiplier #(
       .DATA_WIDTH(32),
-      .PRODUCT_WIDTH(PRODUCT_WIDTH)
+      .PRODUCT_WIDTH(PRODUCT_WIDTH),
+      .NEGATE(1'b1)
     ) u_imag (
       .clk(clk),
       .data(b_imag),
@@ -205,7 +216,6 @@ module ifft_butterfly #(
       .PRODUCT_WIDTH(PRODUCT_WIDTH)
     ) u_product_real (
       .clk(clk),
-      .subtract(1'b1),
       .first_sum(total_sum),
       .first_carry(total_carry),
       .second_sum(imag_sum),
@@ -217,7 +227,6 @@ module ifft_butterfly #(
       .PRODUCT_WIDTH(PRODUCT_WIDTH)
     ) u_product_imag (
       .clk(clk),
-      .subtract(1'b0),
       .first_sum(total_sum),
       .first_carry(total_carry),
       .second_sum(real_sum),
@@ -239,8 +248,6 @@ module ifft_butterfly #(
   end else begin : two
     logic [15:0]              coefficient_first;
     logic [15:0]              coefficient_second;
-    logic                     first_multiply;
-    logic                     first_product;
     logic [PRODUCT_WIDTH-1:0] real_sum;
     logic [PRODUCT_WIDTH-1:0] real_carry;
     logic [PRODUCT_WIDTH-1:0] imag_sum;
@@ -249,22 +256,21 @@ module ifft_butterfly #(
     logic [31:0]              product_previous;
     logic [63:0]              a_delayed [1:3];
 
-    // br * wr and bi * wi in the first cycle, br * wi and bi * wr in the second
+    // br * wr and bi * -wi in the first cycle, br * wi and bi * wr in the second
     always_ff @(posedge clk) begin
       if (operand_load) begin
         coefficient_first <= twiddle_real;
-        coefficient_second <= twiddle_imag;
+        coefficient_second <= 16'd0 - twiddle_imag;
       end else begin
         coefficient_first <= twiddle_imag;
         coefficient_second <= twiddle_real;
       end
-      first_multiply <= operand_load;
-      first_product <= first_multiply;
     end
 
     ifft_multiplier #(
       .DATA_WIDTH(32),
-      .PRODUCT_WIDTH(PRODUCT_WIDTH)
+      .PRODUCT_WIDTH(PRODUCT_WIDTH),
+      .OFFSET(ROUNDING)
     ) u_real (
       .clk(clk),
       .data(b_real),
@@ -288,7 +294,6 @@ module ifft_butterfly #(
       .PRODUCT_WIDTH(PRODUCT_WIDTH)
     ) u_product (
       .clk(clk),
-      .subtract(first_product),
       .first_sum(real_sum),
       .first_carry(real_carry),
       .second_sum(imag_sum),

@@ -1,4 +1,6 @@
-// Output FIFO of the profile bins; the control reserves an entry before it issues a result
+// Output FIFO of the profile bins; the control reserves an entry before it issues a result. The
+// write and read positions are one-hot rings, which keeps the decoders out of the entry enables
+// and the output select.
 
 module ifft_output_buffer #(
   parameter int DEPTH = 11
@@ -14,23 +16,32 @@ module ifft_output_buffer #(
   output logic        out_last
 );
 
-  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
-  logic [63:0]              entry_data [0:DEPTH-1];
+  logic [DEPTH-1:0][63:0]   entry_data;
   logic [DEPTH-1:0]         entry_last;
-  logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [POINTER_WIDTH:0]   count;
+  logic [DEPTH-1:0]         write_slot;
+  logic [DEPTH-1:0]         read_slot;
+  logic [COUNT_WIDTH-1:0]   count;
   logic                     pop;
 
   assign pop = out_valid && out_ready;
   assign out_valid = (count != '0);
-  assign out_data = entry_data[read_pointer];
-  assign out_last = entry_last[read_pointer];
+
+  always_comb begin
+    out_data = '0;
+    out_last = 1'b0;
+    for (int k = 0; k < DEPTH; k++) begin
+      out_data = out_data | (entry_data[k] & {64{read_slot[k]}});
+      out_last = out_last | (entry_last[k] & read_slot[k]);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[write_pointer] <= push_data;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (push && write_slot[k]) begin
+        entry_data[k] <= push_data;
+      end
     end
   end
 
@@ -46,20 +57,24 @@ module ifft_output_buffer #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_last <= '0;
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_slot <= DEPTH'(1);
+      read_slot <= DEPTH'(1);
       count <= '0;
     end else begin
-      if (push) begin
-        entry_last[write_pointer] <= push_last;
+      for (int k = 0; k < DEPTH; k++) begin
+        if (push && write_slot[k]) begin
+          entry_last[k] <= push_last;
+        end
       end
-      assert (!checking || !push || count < (POINTER_WIDTH + 1)'(DEPTH))
+      assert (!checking || !push || count < COUNT_WIDTH'(DEPTH))
         else $error("ifft_output_buffer: push into a full buffer");
+      assert (!checking || ($onehot(write_slot) && $onehot(read_slot)))
+        else $error("ifft_output_buffer: a position ring is not one-hot");
       if (push) begin
-        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
       end
       if (pop) begin
-        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+        read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
       end
       if (push && !pop) begin
         count <= count + 1'b1;

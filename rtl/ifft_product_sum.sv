@@ -1,12 +1,11 @@
-// Second pipeline stage of two multiplies: adds or subtracts their carry-save products at full
-// precision, rounds off 14 bits half up and keeps the 32 bits that the wrapped butterfly sum uses.
-// Only bits 14 to 45 of the exact sum reach the result, so products modulo 2^46 are enough.
+// Second pipeline stage of two multiplies: adds their carry-save products at full precision and
+// keeps bits 14 to 45. One of the multiplies has added 2^13, so this is round_14 of the sum, and
+// only bits 14 to 45 of the exact sum reach the result, so products modulo 2^46 are enough.
 
 module ifft_product_sum #(
   parameter int PRODUCT_WIDTH = 46
 ) (
   input  logic                     clk,
-  input  logic                     subtract,
   input  logic [PRODUCT_WIDTH-1:0] first_sum,
   input  logic [PRODUCT_WIDTH-1:0] first_carry,
   input  logic [PRODUCT_WIDTH-1:0] second_sum,
@@ -16,49 +15,24 @@ module ifft_product_sum #(
 
   localparam int ROUNDING = 14;
 
-  logic [PRODUCT_WIDTH-1:0] second_sum_signed;
-  logic [PRODUCT_WIDTH-1:0] second_carry_signed;
-  logic [PRODUCT_WIDTH-1:0] constant;
-  logic [PRODUCT_WIDTH-1:0] partial_sum [0:2];
-  logic [PRODUCT_WIDTH-1:0] partial_carry [0:2];
+  logic [PRODUCT_WIDTH-1:0] partial [1:2];
+  logic [PRODUCT_WIDTH-1:0] majority [1:2];
+  logic [PRODUCT_WIDTH-1:0] sum [1:2];
+  logic [PRODUCT_WIDTH-1:0] carry [1:2];
   logic [PRODUCT_WIDTH-1:0] total;
 
-  // Subtraction inverts both rows of the second product and adds 2 with the rounding constant
-  assign second_sum_signed = second_sum ^ {PRODUCT_WIDTH{subtract}};
-  assign second_carry_signed = second_carry ^ {PRODUCT_WIDTH{subtract}};
-  assign constant = (PRODUCT_WIDTH'(1) << (ROUNDING - 1)) | (PRODUCT_WIDTH'(subtract) << 1);
+  // Four rows to two in two carry-save rows
+  assign partial[1] = first_sum ^ first_carry;
+  assign majority[1] = (first_sum & first_carry) | (partial[1] & second_sum);
+  assign sum[1] = partial[1] ^ second_sum;
+  assign carry[1] = {majority[1][PRODUCT_WIDTH-2:0], 1'b0};
 
-  ifft_compressor #(
-    .WIDTH(PRODUCT_WIDTH)
-  ) u_first (
-    .first(first_sum),
-    .second(first_carry),
-    .third(second_sum_signed),
-    .sum(partial_sum[0]),
-    .carry(partial_carry[0])
-  );
+  assign partial[2] = sum[1] ^ carry[1];
+  assign majority[2] = (sum[1] & carry[1]) | (partial[2] & second_carry);
+  assign sum[2] = partial[2] ^ second_carry;
+  assign carry[2] = {majority[2][PRODUCT_WIDTH-2:0], 1'b0};
 
-  ifft_compressor #(
-    .WIDTH(PRODUCT_WIDTH)
-  ) u_second (
-    .first(partial_sum[0]),
-    .second(partial_carry[0]),
-    .third(second_carry_signed),
-    .sum(partial_sum[1]),
-    .carry(partial_carry[1])
-  );
-
-  ifft_compressor #(
-    .WIDTH(PRODUCT_WIDTH)
-  ) u_rounding (
-    .first(partial_sum[1]),
-    .second(partial_carry[1]),
-    .third(constant),
-    .sum(partial_sum[2]),
-    .carry(partial_carry[2])
-  );
-
-  assign total = partial_sum[2] + partial_carry[2];
+  assign total = sum[2] + carry[2];
 
   always_ff @(posedge clk) begin
     result <= total[ROUNDING +: 32];

@@ -4,6 +4,7 @@
 import argparse
 import collections
 import re
+import signal
 import sys
 
 # Buffers and ties are left out of the logic count, as in the specification's cell figures
@@ -57,6 +58,7 @@ def counts(cells):
 
 
 def main():
+    signal.signal(signal.SIGPIPE, signal.SIG_DFL)
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report")
     parser.add_argument("--depth", type=int, default=1)

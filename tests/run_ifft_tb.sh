@@ -16,7 +16,6 @@ verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   +define+FUNCTIONAL \
   rtl/sfd_tables_pkg.sv \
   rtl/sfd_check_start.sv \
-  rtl/ifft_compressor.sv \
   rtl/ifft_multiplier.sv \
   rtl/ifft_product_sum.sv \
   rtl/ifft_twiddle.sv \
