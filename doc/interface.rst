@@ -142,6 +142,10 @@ a sweep                                        after the write
 during a sweep
 ``WINDOW[s]`` written during a profile         Used from the next read of step ``s``;
                                                a profile may mix old and new values
+``WINDOW[s]`` read while ``fetch`` drains a    The read waits until the pair's window
+pair                                           reads end, at most about 70 ``axil_clk``
+                                               cycles, and returns ``WINDOW[s]`` as it is
+                                               then, a write accepted meanwhile included
 ``CTRL.run`` cleared during a sweep            The sweep finishes and its profiles
                                                are sent; no new sweep starts
 ``STATUS.ref_zero`` set during its W1C clear   Stays set: the clear lasts one

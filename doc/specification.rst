@@ -37,8 +37,9 @@ Unit               Job
 ``ifft``           512-point inverse FFT in four SRAMs
 ``axis_out``       AXI4-Stream output register
 ``regs``           AXI4-Lite slave and the register file, in the ``axil_clk`` domain,
-                   with the window table (2,048 bits, one clock gate per byte), which
-                   ``fetch`` reads through a 128-way multiplexer
+                   with the window table (2,048 bits, one clock gate per byte) and its
+                   one read port, which ``fetch`` claims while it drains a pair and the
+                   AXI4-Lite read uses otherwise
 ``tap``            IEEE 1149.1 TAP with the scan and BIST data registers
 ``mbist_ctl``      BIST launch and status between ``tck`` and ``clk``, March C- engines
                    of the four FFT SRAMs

@@ -21,7 +21,8 @@ module fetch (
   input  logic [3:0]   drain_rvalid,
   input  logic [255:0] drain_rdata,
 
-  // window table in regs, read combinationally
+  // window table in regs, whose read port registers the index of the next cycle
+  output logic         window_claim,
   output logic [6:0]   window_index,
   input  logic [15:0]  window_value,
 
@@ -46,6 +47,7 @@ module fetch (
   logic        last_issue;
   logic        last_load;
 
+  logic [6:0]  value_index;
   logic [31:0] returned;
   logic [15:0] value_i;
   logic [15:0] value_q;
@@ -53,10 +55,10 @@ module fetch (
   logic        value_valid;
   logic [6:0]  value_step;
 
-  logic [23:0] product_i_high;
-  logic [23:0] product_i_low;
-  logic [23:0] product_q_high;
-  logic [23:0] product_q_low;
+  logic signed [32:0] full_i;
+  logic signed [32:0] full_q;
+  logic [24:0] product_i;
+  logic [24:0] product_q;
   logic        product_valid;
   logic [6:0]  product_step;
 
@@ -128,17 +130,20 @@ module fetch (
     end
   end
 
-  // Values arrive in step order, so their count addresses the window
+  // Values arrive in step order, so their count addresses the window. The claim on the window
+  // port spans every cycle from the first request to the last load, so it covers every
+  // returned word.
+  assign window_claim = state == ISSUE || state == LOAD_WAIT;
+  assign window_index = value_index + 7'(|drain_rvalid);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_index <= '0;
+      value_index <= '0;
       value_valid <= 1'b0;
       product_valid <= 1'b0;
       load_valid <= 1'b0;
     end else begin
-      if (|drain_rvalid) begin
-        window_index <= window_index + 7'd1;
-      end
+      value_index <= window_index;
       value_valid <= |drain_rvalid;
       product_valid <= value_valid;
       load_valid <= product_valid;
@@ -149,21 +154,22 @@ module fetch (
     value_i <= returned[15:0];
     value_q <= returned[31:16];
     weight <= window_value;
-    value_step <= window_index;
+    value_step <= value_index;
   end
 
-  // Window multiply in two halves of the weight, then round_8 of their sum
+  // Window multiply. We keep product bits 31 to 7, so round_8 is bits 31 to 8 plus bit 7.
+  assign full_i = $signed(value_i) * $signed({1'b0, weight});
+  assign full_q = $signed(value_q) * $signed({1'b0, weight});
+
   always_ff @(posedge clk) begin
-    product_i_high <= $signed(value_i) * $signed({1'b0, weight[15:8]});
-    product_i_low <= $signed(value_i) * $signed({1'b0, weight[7:0]});
-    product_q_high <= $signed(value_q) * $signed({1'b0, weight[15:8]});
-    product_q_low <= $signed(value_q) * $signed({1'b0, weight[7:0]});
+    product_i <= full_i[31:7];
+    product_q <= full_q[31:7];
     product_step <= value_step;
   end
 
   always_ff @(posedge clk) begin
-    load_i <= product_i_high + 24'($signed(product_i_low + 24'sd128) >>> 8);
-    load_q <= product_q_high + 24'($signed(product_q_low + 24'sd128) >>> 8);
+    load_i <= product_i[24:1] + 24'(product_i[0]);
+    load_q <= product_q[24:1] + 24'(product_q[0]);
     load_step <= product_step;
   end
 

@@ -1,8 +1,9 @@
 // Normalization coefficient C = conj(R) / abs(R)^2 of the reference dump R, as an 18-bit
 // mantissa pair with a shared exponent. R is scaled to 18 bits by the position of its leading
-// one. The divisor, the sum of both squares, is accumulated two multiplier bits per cycle, and
-// two restoring dividers then make one quotient bit of each part per cycle, so norm_valid
-// follows every dump_valid by exactly 30 cycles.
+// one, with one shifter for Ri in the first cycle after the dump and for Rq in the second. The
+// divisor, the sum of both squares, is accumulated two multiplier bits per cycle, and two
+// restoring dividers then make one quotient bit of each part per cycle, so norm_valid follows
+// every dump_valid by exactly 30 cycles.
 
 module norm_coef (
   input  logic        clk,
@@ -21,8 +22,8 @@ module norm_coef (
   localparam int DIGITS = 9;
   localparam int QUOTIENT_BITS = 17;
 
-  logic        magnitude_valid;
-  logic        index_valid;
+  logic        scale_i;
+  logic        scale_q;
   logic        squaring;
   logic        dividing;
   logic        quotient_ready;
@@ -34,18 +35,15 @@ module norm_coef (
   logic [5:0]  leading_one;
   logic [5:0]  leading_index;
   logic        reference_zero;
-  logic signed [55:0] extended_i;
-  logic signed [55:0] extended_q;
-  logic [55:0] shifted_i;
-  logic [55:0] shifted_q;
-  logic [17:0] numerator_i;
-  logic [17:0] numerator_q;
+  logic signed [55:0] extended;
+  logic signed [55:0] coarse;
+  logic signed [55:0] middle;
+  logic [55:0] shifted;
+  logic [17:0] numerator;
   logic        negative_i;
   logic        negative_q;
   logic [17:0] digits_i;
   logic [17:0] digits_q;
-  logic [19:0] product_i;
-  logic [19:0] product_q;
   logic [35:0] divisor;
   logic [35:0] remainder_i;
   logic [35:0] remainder_q;
@@ -59,17 +57,17 @@ module norm_coef (
   // Pipeline control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      magnitude_valid <= 1'b0;
-      index_valid <= 1'b0;
+      scale_i <= 1'b0;
+      scale_q <= 1'b0;
       squaring <= 1'b0;
       dividing <= 1'b0;
       step <= '0;
       quotient_ready <= 1'b0;
       norm_valid <= 1'b0;
     end else begin
-      magnitude_valid <= dump_valid;
-      index_valid <= magnitude_valid;
-      if (index_valid) begin
+      scale_i <= dump_valid;
+      scale_q <= scale_i;
+      if (scale_q) begin
         squaring <= 1'b1;
         dividing <= 1'b0;
         step <= '0;
@@ -103,19 +101,14 @@ module norm_coef (
   // The dump register holds R until the next dump, far beyond this pipeline, so the
   // stages below read dump_i and dump_q directly.
   always_ff @(posedge clk) begin
-    assert (!checking || !(dump_valid && (magnitude_valid || index_valid || squaring || dividing || quotient_ready)))
+    assert (!checking || !(dump_valid && (scale_i || scale_q || squaring || dividing || quotient_ready)))
       else $error("norm_coef: reference dump while the previous one is in progress");
   end
 
   // Largest magnitude, as the OR of both, which has the same leading one
   assign magnitude_i = dump_i[39] ? -dump_i : dump_i;
   assign magnitude_q = dump_q[39] ? -dump_q : dump_q;
-
-  always_ff @(posedge clk) begin
-    if (dump_valid) begin
-      magnitude_or <= magnitude_i | magnitude_q;
-    end
-  end
+  assign magnitude_or = magnitude_i | magnitude_q;
 
   // Leading one, e = leading_index - 16
   always_comb begin
@@ -128,35 +121,63 @@ module norm_coef (
   end
 
   always_ff @(posedge clk) begin
-    if (magnitude_valid) begin
+    if (dump_valid) begin
       leading_index <= leading_one;
       reference_zero <= (magnitude_or == '0);
     end
   end
 
-  // Scale to 18 bits, with a floor shift right by e or a shift left by -e, and split off the sign
-  assign extended_i = {dump_i, 16'd0};
-  assign extended_q = {dump_q, 16'd0};
-  assign shifted_i = extended_i >>> leading_index;
-  assign shifted_q = extended_q >>> leading_index;
+  // Scale to 18 bits, with a floor shift right by e or a shift left by -e, and split off the
+  // sign. The shift is written as three four-way steps, which maps to fewer cells than one
+  // shift by the whole index. leading_index stays below 40, so its top pair never reaches 3.
+  assign extended = {scale_q ? dump_q : dump_i, 16'd0};
 
-  assign numerator_i = shifted_i[17] ? -shifted_i[17:0] : shifted_i[17:0];
-  assign numerator_q = shifted_q[17] ? -shifted_q[17:0] : shifted_q[17:0];
+  always_comb begin
+    case (leading_index[5:4])
+      2'd0: coarse = extended;
+      2'd1: coarse = extended >>> 16;
+      default: coarse = extended >>> 32;
+    endcase
+    case (leading_index[3:2])
+      2'd0: middle = coarse;
+      2'd1: middle = coarse >>> 4;
+      2'd2: middle = coarse >>> 8;
+      default: middle = coarse >>> 12;
+    endcase
+    case (leading_index[1:0])
+      2'd0: shifted = middle;
+      2'd1: shifted = middle >>> 1;
+      2'd2: shifted = middle >>> 2;
+      default: shifted = middle >>> 3;
+    endcase
+  end
+
+  assign numerator = shifted[17] ? -shifted[17:0] : shifted[17:0];
 
   always_ff @(posedge clk) begin
-    if (index_valid) begin
-      negative_i <= shifted_i[17];
-      negative_q <= shifted_q[17];
+    if (scale_i) begin
+      negative_i <= shifted[17];
+    end
+    if (scale_q) begin
+      negative_q <= shifted[17];
     end
   end
 
   // Sum of squares by base-4 digits of the numerators, most significant first:
-  // divisor = 4 * divisor + ni * digit(ni) + nq * digit(nq). Until the division starts,
-  // the remainder registers hold ni * 2^16 and nq * 2^16, so bits [33:16] are the numerators.
-  assign product_i = (digits_i[17] ? {1'b0, remainder_i[33:16], 1'b0} : 20'd0)
-                   + (digits_i[16] ? {2'd0, remainder_i[33:16]} : 20'd0);
-  assign product_q = (digits_q[17] ? {1'b0, remainder_q[33:16], 1'b0} : 20'd0)
-                   + (digits_q[16] ? {2'd0, remainder_q[33:16]} : 20'd0);
+  // divisor = 4 * divisor + ni * digit(ni) + nq * digit(nq), one sum of five terms. Until the
+  // division starts, the remainder registers hold ni * 2^16 and nq * 2^16, so bits [33:16] are
+  // the numerators.
+  always_ff @(posedge clk) begin
+    if (scale_q) begin
+      divisor <= '0;
+    end else if (squaring) begin
+      divisor <= {divisor[33:0], 2'd0}
+               + (digits_i[17] ? {15'd0, remainder_i[33:16], 1'b0} : 36'd0)
+               + (digits_i[16] ? {18'd0, remainder_i[33:16]} : 36'd0)
+               + (digits_q[17] ? {15'd0, remainder_q[33:16], 1'b0} : 36'd0)
+               + (digits_q[16] ? {18'd0, remainder_q[33:16]} : 36'd0);
+    end
+  end
 
   // Restoring division of numerator * 2^32 by the divisor, quotient bits 16 down to 0. The
   // partial remainder starts at numerator * 2^16 and stays below twice the divisor.
@@ -164,20 +185,25 @@ module norm_coef (
   assign difference_q = {1'b0, remainder_q} - {1'b0, divisor};
 
   always_ff @(posedge clk) begin
-    if (index_valid) begin
-      divisor <= '0;
-      digits_i <= numerator_i;
-      digits_q <= numerator_q;
-      remainder_i <= {2'd0, numerator_i, 16'd0};
-      remainder_q <= {2'd0, numerator_q, 16'd0};
+    if (scale_i) begin
+      digits_i <= numerator;
+      remainder_i <= {2'd0, numerator, 16'd0};
     end else if (squaring) begin
-      divisor <= {divisor[33:0], 2'd0} + {16'd0, product_i} + {16'd0, product_q};
       digits_i <= {digits_i[15:0], 2'd0};
-      digits_q <= {digits_q[15:0], 2'd0};
     end else if (dividing) begin
       remainder_i <= difference_i[36] ? {remainder_i[34:0], 1'b0} : {difference_i[34:0], 1'b0};
-      remainder_q <= difference_q[36] ? {remainder_q[34:0], 1'b0} : {difference_q[34:0], 1'b0};
       quotient_i <= {quotient_i[QUOTIENT_BITS-2:0], !difference_i[36]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_q) begin
+      digits_q <= numerator;
+      remainder_q <= {2'd0, numerator, 16'd0};
+    end else if (squaring) begin
+      digits_q <= {digits_q[15:0], 2'd0};
+    end else if (dividing) begin
+      remainder_q <= difference_q[36] ? {remainder_q[34:0], 1'b0} : {difference_q[34:0], 1'b0};
       quotient_q <= {quotient_q[QUOTIENT_BITS-2:0], !difference_q[36]};
     end
   end

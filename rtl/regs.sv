@@ -1,11 +1,15 @@
 // AXI4-Lite slave and register file in the axil_clk domain. Write address and data are held
-// until both have arrived, and the write is done in the next cycle. A read takes its value two
-// cycles after its address handshake, so a write accepted in the same cycle is already done.
-// One write and one read are handled at a time, and the ready signals stay low in reset.
+// until both have arrived and the write is done in the next cycle, and a read takes its value
+// two or more cycles after its address handshake, so a write accepted with it is already done.
+// The settings, the dwell table and the window table sit behind clock gates instead of hold
+// multiplexers, while the port registers keep enables, so that the bus ports see the plain
+// axil_clk tree. The window table has one read port, which fetch claims while it drains a
+// pair, and a window read waits for a cycle in which the port holds its address.
 
 module regs #(
   parameter int IFFT_MULTIPLIERS = 4
 ) (
+  input  logic         clk,
   input  logic         axil_clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -33,6 +37,7 @@ module regs #(
   output logic [31:0]  synth_step,
   output logic [127:0] dwell_length,
   output logic [127:0] dwell_blank,
+  input  logic         window_claim,
   input  logic [6:0]   window_index,
   output logic [15:0]  window_value,
   input  logic         sweep_active,
@@ -72,25 +77,29 @@ module regs #(
 
   logic        read_pending;
   logic        read_execute;
+  logic        read_done;
   logic [9:0]  read_address;
   logic [31:0] read_value;
 
-  logic [7:0]  window_bytes [256];
+  logic [31:0] settings [3];
+  logic [15:0] old_length;
+  logic [15:0] merged_length;
+  logic [15:0] clamped_length;
   logic [15:0] dwell_length_table [8];
   logic [15:0] dwell_blank_table [8];
+
+  logic [1:0]  byte_select;
+  logic [15:0] row_select;
+  logic [7:0]  column_select;
+  logic [7:0]  window_bytes [256];
+  logic [6:0]  table_index;
+  logic        table_turn;
 
   function automatic logic is_mapped(input logic [9:0] word);
     is_mapped = (word <= SWAP_WAIT_WORD)
       || ((word >= NCO_FREQ_WORD) && (word <= SYNTH_STEP_WORD))
       || (word[9:3] == DWELL_BLOCK)
       || (word[9:7] == WINDOW_BLOCK);
-  endfunction
-
-  function automatic logic [31:0] merge_bytes(input logic [31:0] old_value, input logic [31:0] data,
-                                              input logic [3:0] strobe);
-    for (int byte_index = 0; byte_index < 4; byte_index++) begin
-      merge_bytes[8*byte_index+:8] = strobe[byte_index] ? data[8*byte_index+:8] : old_value[8*byte_index+:8];
-    end
   endfunction
 
   // Write channel handshakes. No new write is accepted while a response waits, so an
@@ -125,6 +134,7 @@ module regs #(
     end
   end
 
+  // Write address and data, loaded by their handshakes
   always_ff @(posedge axil_clk) begin
     if (s_axil_awvalid && s_axil_awready) begin
       write_address <= s_axil_awaddr[11:2];
@@ -138,46 +148,105 @@ module regs #(
   assign write_dwell = write_fire && (write_address[9:3] == DWELL_BLOCK);
   assign write_window = write_fire && (write_address[9:7] == WINDOW_BLOCK);
 
-  // Control and settings
+  // Control
   always_ff @(posedge axil_clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
-      nco_freq <= '0;
-      synth_start <= '0;
-      synth_step <= '0;
       ref_zero_clear <= 1'b0;
     end else begin
       if (write_fire && (write_address == CTRL_WORD) && write_strobe[0]) begin
         run <= write_data[0];
       end
-      if (write_fire && (write_address == NCO_FREQ_WORD)) begin
-        nco_freq <= merge_bytes(nco_freq, write_data, write_strobe);
-      end
-      if (write_fire && (write_address == SYNTH_START_WORD)) begin
-        synth_start <= merge_bytes(synth_start, write_data, write_strobe);
-      end
-      if (write_fire && (write_address == SYNTH_STEP_WORD)) begin
-        synth_step <= merge_bytes(synth_step, write_data, write_strobe);
-      end
       ref_zero_clear <= write_fire && (write_address == STATUS_WORD) && write_strobe[1] && write_data[8];
     end
   end
 
-  // Dwell table, length clamped on write
+  // Settings, a gate per byte. Every gated register's gate also opens in reset: a simulator
+  // that starts the reset low gives no reset edge, and a gated register then sees its reset
+  // only at a clock edge.
+  for (genvar word = 0; word < 3; word++) begin : g_setting
+    for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_byte
+      logic byte_write;
+      logic byte_clock;
+
+      assign byte_write = (write_fire && (write_address == NCO_FREQ_WORD + word) && write_strobe[byte_index])
+                          || !rst_n;
+
+      sfd_clkgate u_gate (
+        .clk(axil_clk),
+        .enable(byte_write),
+        .test_mode(test_mode),
+        .gated_clk(byte_clock)
+      );
+
+      always_ff @(posedge byte_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          settings[word][8*byte_index+:8] <= '0;
+        end else begin
+          settings[word][8*byte_index+:8] <= write_data[8*byte_index+:8];
+        end
+      end
+    end
+  end
+
+  assign nco_freq = settings[0];
+  assign synth_start = settings[1];
+  assign synth_step = settings[2];
+
+  // Dwell table. One merge and clamp serves every antenna, from the length being written.
+  // Both length bytes share a gate, since a write of either can raise the whole length to 192.
+  assign old_length = dwell_length_table[write_address[2:0]];
+
+  for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_length_byte
+    assign merged_length[8*byte_index+:8] = write_strobe[byte_index] ? write_data[8*byte_index+:8]
+                                                                    : old_length[8*byte_index+:8];
+  end
+
+  assign clamped_length = (merged_length < MINIMUM_DWELL) ? MINIMUM_DWELL : merged_length;
+
   for (genvar antenna = 0; antenna < 8; antenna++) begin : g_dwell
-    logic [31:0] merged;
+    logic        antenna_write;
+    logic        length_write;
+    logic [1:0]  blank_write;
+    logic        length_clock;
+    logic [1:0]  blank_clock;
     logic [15:0] length;
     logic [15:0] blank;
 
-    assign merged = merge_bytes({blank, length}, write_data, write_strobe);
+    assign antenna_write = write_dwell && (write_address[2:0] == antenna);
+    assign length_write = (antenna_write && (write_strobe[0] || write_strobe[1])) || !rst_n;
 
-    always_ff @(posedge axil_clk or negedge rst_n) begin
+    sfd_clkgate u_length_gate (
+      .clk(axil_clk),
+      .enable(length_write),
+      .test_mode(test_mode),
+      .gated_clk(length_clock)
+    );
+
+    always_ff @(posedge length_clock or negedge rst_n) begin
       if (!rst_n) begin
         length <= MINIMUM_DWELL;
-        blank <= 16'd32;
-      end else if (write_dwell && (write_address[2:0] == antenna)) begin
-        length <= (merged[15:0] < MINIMUM_DWELL) ? MINIMUM_DWELL : merged[15:0];
-        blank <= merged[31:16];
+      end else begin
+        length <= clamped_length;
+      end
+    end
+
+    for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_blank_byte
+      assign blank_write[byte_index] = (antenna_write && write_strobe[2+byte_index]) || !rst_n;
+
+      sfd_clkgate u_gate (
+        .clk(axil_clk),
+        .enable(blank_write[byte_index]),
+        .test_mode(test_mode),
+        .gated_clk(blank_clock[byte_index])
+      );
+
+      always_ff @(posedge blank_clock[byte_index] or negedge rst_n) begin
+        if (!rst_n) begin
+          blank[8*byte_index+:8] <= (byte_index == 0) ? 8'd32 : 8'd0;
+        end else begin
+          blank[8*byte_index+:8] <= write_data[16+8*byte_index+:8];
+        end
       end
     end
 
@@ -187,16 +256,27 @@ module regs #(
     assign dwell_blank[16*antenna+15:16*antenna] = blank;
   end
 
-  // Window table. Each byte has its own clock gate, so the table registers need no hold
-  // multiplexers. The gates also open in reset: a simulator that starts the reset low
-  // gives no reset edge, and a gated register then sees its reset only at a clock edge.
+  // Window write enables, from the step decoded in two halves
+  for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_byte_select
+    assign byte_select[byte_index] = (write_window && write_strobe[byte_index]) || !rst_n;
+  end
+
+  for (genvar row = 0; row < 16; row++) begin : g_row_select
+    assign row_select[row] = (write_address[6:3] == row) || !rst_n;
+  end
+
+  for (genvar column = 0; column < 8; column++) begin : g_column_select
+    assign column_select[column] = (write_address[2:0] == column) || !rst_n;
+  end
+
+  // Window table
   for (genvar step = 0; step < 128; step++) begin : g_window
     for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_byte
       logic       byte_write;
       logic       byte_clock;
       logic [7:0] value;
 
-      assign byte_write = (write_window && (write_address[6:0] == step) && write_strobe[byte_index]) || !rst_n;
+      assign byte_write = row_select[step / 8] && column_select[step % 8] && byte_select[byte_index];
 
       sfd_clkgate u_gate (
         .clk(axil_clk),
@@ -217,15 +297,22 @@ module regs #(
     end
   end
 
-  // Window read port of fetch, a clk-domain path from the table registers
-  assign window_value = {window_bytes[{window_index, 1'b1}], window_bytes[{window_index, 1'b0}]};
+  // Window read port, a clk-domain register of the step. fetch's claim covers every cycle in
+  // which its drain words return; in every other cycle the port follows the AXI4-Lite read
+  // address, and table_turn says that it did so in the cycle before.
+  always_ff @(posedge clk) begin
+    table_index <= window_claim ? window_index : read_address[6:0];
+    table_turn <= !window_claim;
+  end
+
+  assign window_value = {window_bytes[{table_index, 1'b1}], window_bytes[{table_index, 1'b0}]};
 
   // Read channel
   assign s_axil_arready = rst_n && !read_pending && !read_execute && !s_axil_rvalid;
 
   always_comb begin
     if (read_address[9:7] == WINDOW_BLOCK) begin
-      read_value = {16'd0, window_bytes[{read_address[6:0], 1'b1}], window_bytes[{read_address[6:0], 1'b0}]};
+      read_value = {16'd0, window_value};
     end else if (read_address[9:3] == DWELL_BLOCK) begin
       read_value = {dwell_blank_table[read_address[2:0]], dwell_length_table[read_address[2:0]]};
     end else begin
@@ -244,29 +331,39 @@ module regs #(
     end
   end
 
+  // A window read waits while fetch holds the port, at most one pair's drain
+  assign read_done = read_execute && ((read_address[9:7] != WINDOW_BLOCK) || table_turn);
+
   always_ff @(posedge axil_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_execute <= 1'b0;
       s_axil_rvalid <= 1'b0;
-      s_axil_rresp <= OKAY;
-      s_axil_rdata <= '0;
     end else begin
       read_pending <= s_axil_arvalid && s_axil_arready;
-      read_execute <= read_pending;
-      if (read_execute) begin
+      read_execute <= read_pending || (read_execute && !read_done);
+      if (read_done) begin
         s_axil_rvalid <= 1'b1;
-        s_axil_rresp <= is_mapped(read_address) ? OKAY : SLVERR;
-        s_axil_rdata <= read_value;
       end else if (s_axil_rready) begin
         s_axil_rvalid <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge axil_clk) begin
-    if (s_axil_arvalid && s_axil_arready) begin
-      read_address <= s_axil_araddr[11:2];
+  // Read address and response, loaded by the handshake and by the read
+  always_ff @(posedge axil_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address <= '0;
+      s_axil_rresp <= OKAY;
+      s_axil_rdata <= '0;
+    end else begin
+      if (s_axil_arvalid && s_axil_arready) begin
+        read_address <= s_axil_araddr[11:2];
+      end
+      if (read_done) begin
+        s_axil_rresp <= is_mapped(read_address) ? OKAY : SLVERR;
+        s_axil_rdata <= read_value;
+      end
     end
   end
 

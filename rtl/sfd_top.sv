@@ -66,6 +66,7 @@ module sfd_top #(
   logic [31:0]  synth_step;
   logic [127:0] dwell_length;
   logic [127:0] dwell_blank;
+  logic         window_claim;
   logic [6:0]   window_index;
   logic [15:0]  window_value;
   logic         sweep_active;
@@ -165,6 +166,7 @@ module sfd_top #(
   regs #(
     .IFFT_MULTIPLIERS(IFFT_MULTIPLIERS)
   ) u_regs (
+    .clk(clk),
     .axil_clk(axil_clk),
     .rst_n(axil_sync_rst_n),
     .test_mode(test_mode),
@@ -192,6 +194,7 @@ module sfd_top #(
     .synth_step(synth_step),
     .dwell_length(dwell_length),
     .dwell_blank(dwell_blank),
+    .window_claim(window_claim),
     .window_index(window_index),
     .window_value(window_value),
     .sweep_active(sweep_active),
@@ -474,6 +477,7 @@ module sfd_top #(
     .drain_addr(drain_addr),
     .drain_rvalid(drain_rvalid),
     .drain_rdata(drain_rdata),
+    .window_claim(window_claim),
     .window_index(window_index),
     .window_value(window_value),
     .load_ready(load_ready),

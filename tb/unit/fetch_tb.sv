@@ -16,6 +16,7 @@ module fetch_tb;
   logic [10:0]  drain_addr;
   logic [3:0]   drain_rvalid = '0;
   logic [255:0] drain_rdata = '0;
+  logic         window_claim;
   logic [6:0]   window_index;
   logic [15:0]  window_value;
   logic         load_ready = 1'b1;
@@ -38,6 +39,7 @@ module fetch_tb;
     .drain_addr(drain_addr),
     .drain_rvalid(drain_rvalid),
     .drain_rdata(drain_rdata),
+    .window_claim(window_claim),
     .window_index(window_index),
     .window_value(window_value),
     .load_ready(load_ready),
@@ -53,7 +55,15 @@ module fetch_tb;
   int          errors = 0;
   longint      cycle = 0;
 
-  assign window_value = window[window_index];
+  // regs' read port: the index of a claimed cycle addresses the table in the next one, and in
+  // any other cycle the port belongs to the AXI4-Lite side, modelled by a random index
+  logic [6:0] port_index = '0;
+
+  always @(posedge clk) begin
+    port_index <= window_claim ? window_index : 7'($urandom);
+  end
+
+  assign window_value = window[port_index];
 
   // Stored value of partition n, bank, address and 16-bit field f
   function automatic logic [15:0] stored(int n, int bank_number, int address, int field);
@@ -191,9 +201,14 @@ module fetch_tb;
   end
 
   // The window entry read for a step is the one present when its word returns
+  int returned_count = 0;
+
   always @(posedge clk) begin
-    if (|drain_rvalid) begin
-      window_used[window_index] = window[window_index];
+    if (!rst_n) begin
+      returned_count = 0;
+    end else if (|drain_rvalid) begin
+      window_used[returned_count % 128] = window[returned_count % 128];
+      returned_count++;
     end
   end
 

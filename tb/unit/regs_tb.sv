@@ -39,6 +39,7 @@ module regs_tb;
   logic [31:0]  synth_step;
   logic [127:0] dwell_length;
   logic [127:0] dwell_blank;
+  logic         window_claim = 1'b0;
   logic [6:0]   window_index = '0;
   logic [15:0]  window_value;
   logic         sweep_active = 1'b0;
@@ -69,6 +70,7 @@ module regs_tb;
   );
 
   regs #(.IFFT_MULTIPLIERS(3)) dut (
+    .clk(clk),
     .axil_clk(axil_clk),
     .rst_n(axil_sync_rst_n),
     .test_mode(1'b0),
@@ -96,6 +98,7 @@ module regs_tb;
     .synth_step(synth_step),
     .dwell_length(dwell_length),
     .dwell_blank(dwell_blank),
+    .window_claim(window_claim),
     .window_index(window_index),
     .window_value(window_value),
     .sweep_active(sweep_active),
@@ -300,11 +303,26 @@ module regs_tb;
       check(dwell_length[16*antenna+:16] == model_value[16 + antenna][15:0]
             && dwell_blank[16*antenna+:16] == model_value[16 + antenna][31:16], "dwell outputs");
     end
-    for (int step = 0; step < 128; step++) begin
-      window_index = 7'(step);
-      #0.1;
-      check(window_value == model_value[128 + step][15:0], $sformatf("window port at %0d", step));
+    check_window_port();
+  endtask
+
+  // fetch's read port: the index of a claimed cycle addresses the table in the next one
+  task automatic check_window_port();
+    logic [6:0] previous;
+    @(negedge clk);
+    window_claim = 1'b1;
+    for (int count = 0; count <= 128; count++) begin
+      previous = window_index;
+      window_index = 7'((count * 45 + 17) % 128);
+      if (count > 0) begin
+        check(window_value == model_value[128 + int'(previous)][15:0],
+              $sformatf("window port at %0d gave %04x", previous, window_value));
+      end
+      @(negedge clk);
     end
+    window_claim = 1'b0;
+    window_index = 'x;
+    @(negedge clk);
   endtask
 
   task automatic reset_slave(input int cycles);
@@ -402,6 +420,100 @@ module regs_tb;
 
   int unmapped_words[] = '{6, 7, 11, 12, 15, 24, 31, 32, 127, 256, 511, 767, 1023};
 
+  // Edges from the address handshake of a read to its RVALID
+  task automatic timed_read(input int word, output logic [31:0] data, output int edges);
+    #1;
+    araddr = 12'(4 * word);
+    arvalid = 1'b1;
+    do @(posedge axil_clk); while (!arready);
+    #1;
+    arvalid = 1'b0;
+    araddr = 'x;
+    rready = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge axil_clk);
+      edges++;
+    end while (!rvalid);
+    data = rdata;
+    check(rresp == OKAY, $sformatf("read 0x%03x answered %0d", 4 * word, rresp));
+    #1;
+    rready = 1'b0;
+  endtask
+
+  // Window reads against fetch's claim of the read port. A read of any other word never waits,
+  // a window read waits until the claim ends, and a read in a gap of the claim returns its own
+  // entry, whatever index fetch presents.
+  logic   claim_random = 1'b0;
+  int     claim_cycles = 0;
+  longint claim_released = 0;
+
+  always @(negedge clk) begin
+    if (claim_random) begin
+      window_claim = ($urandom_range(3) != 0);
+      window_index = 7'($urandom);
+    end else if (claim_cycles > 0) begin
+      claim_cycles--;
+      window_claim = (claim_cycles != 0);
+      window_index = 7'd9;
+      if (claim_cycles == 0) begin
+        claim_released = $time;
+      end
+    end
+  end
+
+  task automatic check_claimed_reads();
+    logic [31:0] data;
+    int edges;
+    int step;
+
+    // Unclaimed port: RVALID is seen at the third edge after the handshake, as for every other word
+    timed_read(128 + 9, data, edges);
+    check(edges == 3 && data == model_value[128 + 9], $sformatf("window read took %0d edges, gave %08x", edges, data));
+
+    // Claimed for 150 cycles, entry 9 at the port
+    claim_cycles = 150;
+    repeat (3) @(posedge axil_clk);
+    timed_read(16 + 3, data, edges);
+    check(edges == 3 && data == model_value[16 + 3], $sformatf("dwell read during the claim took %0d edges", edges));
+    timed_read(128 + 100, data, edges);
+    check(claim_released != 0 && $time > claim_released && data == model_value[128 + 100],
+          $sformatf("window read during the claim: %0d edges, %08x", edges, data));
+    check(edges >= 60, $sformatf("window read waited only %0d edges", edges));
+
+    // Claim in random cycles, gaps of one or more clk cycles
+    claim_random = 1'b1;
+    for (int count = 0; count < 300; count++) begin
+      step = (count * 73 + 11) % 128;
+      timed_read(128 + step, data, edges);
+      check(data == model_value[128 + step], $sformatf("window %0d read in a claim gap gave %08x", step, data));
+      check(edges < 100, $sformatf("window read waited %0d edges", edges));
+    end
+    claim_random = 1'b0;
+    @(negedge clk);
+    window_claim = 1'b0;
+    window_index = 'x;
+  endtask
+
+  // The claim checks run in a process of their own, which keeps the main sequence small
+  // enough for Verilator to compile its forks
+  event claimed_reads_start;
+  logic claimed_reads_done;
+
+  initial begin
+    forever begin
+      @(claimed_reads_start);
+      check_claimed_reads();
+      claimed_reads_done = 1'b1;
+    end
+  end
+
+  task automatic run_claimed_reads();
+    claimed_reads_done = 1'b0;
+    -> claimed_reads_start;
+    wait (claimed_reads_done);
+  endtask
+
   initial begin
     logic [31:0] data;
     int waited;
@@ -459,6 +571,7 @@ module regs_tb;
       check_read(128 + step, step % 5);
     end
     check_outputs();
+    run_claimed_reads();
 
     // Read-only words and unmapped addresses
     check_write(0, 32'hFFFF_FFFF, 4'b1111, 0, 0, 0);
@@ -586,6 +699,7 @@ module regs_tb;
       check_read(word, 0);
     end
     check_outputs();
+    run_claimed_reads();
 
     $display("%0d errors", errors);
     if (errors == 0) begin
