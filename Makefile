@@ -119,9 +119,11 @@ TOP_CONFIG ?= $(CURDIR)/flow/sfd_top/config.mk
 TOP_WORK ?= $(BUILD)/sfd_top
 CHAN_VIEWS ?= $(CHAN_ECO)
 # The detailed route's hook is given here, not in config.mk, whose change would start the top
-# again from its floorplan. The repairs' incremental routes after a global route with no
-# overflow left 7 tracks over in run signoff-1 and 75 in signoff-2, one or two a gcell. The
-# limit stops a global route that failed (1,775 tracks in top-route-1).
+# again from its floorplan. It reads the global route's last congestion report, which counts
+# overflow on the router's two-dimensional grid and lists a few tracks over even where every
+# layer is within capacity (25 after the repairs, 34 after the first route alone). Overflow on
+# a layer stops the global route itself after a first route with none, so the limit stops
+# only a global route that failed (1,775 tracks in top-route-1).
 TOP_ORFS = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CHAN_RESULTS=$(CHAN_VIEWS) \
   PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/sfd_top/pre_detail_route.tcl GRT_OVERFLOW_LIMIT=100
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sfd_top/base

@@ -670,3 +670,86 @@ run that covers the fix.
        fix; it was left out of run ``signoff-2``, since a change would have
        built the partition's views and the top again.
      - ``make chan-handoff`` and ``make top-handoff`` Liberty checks
+
+Review of the area recovery (release 1.1)
+-----------------------------------------
+
+The plan to bring the partition under 16,000 logic cells and the top's own under
+50,000 was reviewed against the requirements and the release 1.0 design before any
+RTL changed (A1 to A5). The changed design was then read again against the
+specification and the interface, with its own simulations, which gave V1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 39 8 29 17
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Taking the butterfly's carry-save product registers out cuts L from 7 to
+       6, and butterfly k then writes the SRAM pair that butterfly k + 6 reads in
+       the same cycle. A product narrower than 46 bits changes what ``round_14``
+       rounds, so bins differ bit for bit.
+     - high
+     - L = 7 and the 46-bit products stay. The butterfly's cells come out of its
+       Booth trees, which now cover only the live bits of each partial-product
+       row, with the signs and the rounding folded in (``ifft_multiplier``).
+       The top's target of 50,000 was confirmed by a trial synthesis first
+       (45,156, run ``area-study-1``).
+     - The top bench (every bin against the model, ``CONFIG``),
+       ``tb/unit/ifft_tb.sv`` at 2, 3 and 4 multipliers, run ``area-study-1``
+   * - A2
+     - ``norm_valid`` at cycle 187 of a 192-cycle dwell, which the old rule (5 to
+       f - 5) allows. A 72-step normalization then starts at 188 and the dumps
+       take the next dwell's sums at 196, so most steps read the wrong sums, and
+       a second pulse 15 cycles later meets a running normalization.
+     - high
+     - The specification states the new rule, 5 to f - 69 cycles after
+       ``dwell_end`` with pulses at least 74 apart (Partition memory), and the
+       ``normalizer`` flags a start during a normalization by an assertion.
+     - ``tb/unit/sfd_chan_tb.sv`` and ``tb/unit/normalizer_tb.sv`` at both limits
+       and the shortest spacing, with the bench assertion that no dump changes
+       from the start to the last step
+   * - A3
+     - A 16,000-cell partition at the old aspect is about 94 um shorter, so about
+       50 of its 220 spine-edge pins face the R90 FFT SRAM pairs, where only
+       Metal5 crosses, the cause of the first top route's overflow.
+     - high
+     - The pin span is a lower bound on the partition's height
+       (``FLOORPLAN_PIN_CLEARANCE``), and the top's generator solves its unit plan
+       with R90 and with R0 FFT pairs and keeps the lower outline with every
+       partition pin facing the hub.
+     - ``scripts/check_floorplan.py`` (pins facing the hub, 54%, channels, 3:2)
+       and ``tests/floorplan/test_unit_plan.py``
+   * - A4
+     - Scan flops and the clock tree grow with the flip-flop count, which the
+       recovery barely moves, so the old single factor (1.43 at the top) would
+       rise to about 1.47 and an outline set with the old factor would route
+       near 59%.
+     - medium
+     - Growth by class: an area per flip-flop for scan and the tree, a factor on
+       the rest, derived again from the first release 1.1 placements, and the
+       band with them (specification, Cell growth and the utilization band).
+     - The floorplan check at placement in CI and on the routed layouts
+   * - A5
+     - Scan nets are 4.60% of the top's signal wiring. Removing a fifth of the
+       signal wiring while keeping the chained flops raises the share to about
+       5.3 to 5.7%, over the target of 5%.
+     - medium
+     - The share is estimated at the first release 1.1 placement, and the chain
+       order or segment lengths change before routing if it is above 4.5%.
+     - ``scripts/check_chains.py`` at placement and on the routed layout
+   * - V1
+     - A window read that waits for ``fetch``'s claim returns the old value when
+       a write to the same step gets its BVALID on the same edge as the read's
+       RVALID, although the interface said that a write accepted meanwhile is
+       included.
+     - low
+     - The interface states the outcome exactly: the read returns every write
+       whose BVALID came before its RVALID, and waits at most 69 ``axil_clk``
+       cycles longer than a read with the port free. The RTL is unchanged.
+     - A review probe of ``regs`` (not in the project); ``tb/unit/regs_tb.sv``
+       has no case of this edge yet

@@ -143,9 +143,12 @@ during a sweep
 ``WINDOW[s]`` written during a profile         Used from the next read of step ``s``;
                                                a profile may mix old and new values
 ``WINDOW[s]`` read while ``fetch`` drains a    The read waits until the pair's window
-pair                                           reads end, at most about 70 ``axil_clk``
-                                               cycles, and returns ``WINDOW[s]`` as it is
-                                               then, a write accepted meanwhile included
+pair                                           reads end, at most 69 ``axil_clk`` cycles
+                                               longer than a read with the port free. It
+                                               returns ``WINDOW[s]`` as it is at RVALID,
+                                               with every write whose BVALID came before
+                                               the RVALID and not one whose BVALID comes
+                                               with it
 ``CTRL.run`` cleared during a sweep            The sweep finishes and its profiles
                                                are sent; no new sweep starts
 ``STATUS.ref_zero`` set during its W1C clear   Stays set: the clear lasts one

@@ -1,32 +1,33 @@
 # Overflow left by global route
-# Global route runs with -allow_congestion (GLOBAL_ROUTE_ARGS), but the incremental routes of
-# the repairs after it run without it and mark the guides through an overflowing gcell as
-# congested, which the detailed router refuses (DRT-0352). The congestion reports are read
-# here: a few tracks over (7 in run signoff-1, at the north edge's pins) are left to the
-# detailed router, and more than GRT_OVERFLOW_LIMIT stops the flow.
+# After a first route with no overflow, the repairs' incremental routes end without overflow
+# on every layer or stop the flow (global_route_settings.tcl). The report read here, written
+# by the last incremental route of post_global_route.tcl, counts overflow on the router's
+# two-dimensional grid instead, and lists a few tracks over beside the clock roots of the
+# window registers even then (34 after a first route with none on its layers). The limit
+# therefore stops only a route that failed (1,775 tracks in top-route-1).
 set limit $::env(GRT_OVERFLOW_LIMIT)
 set report $::global_route_congestion_report
 if {![file exists $report]} {
   utl::error FLW 971 "pre_detail_route: $report not found"
 }
+set channel [open $report]
 set overflow 0
-foreach file [concat $report [glob -nocomplain $::env(REPORTS_DIR)/congestion_post_*.rpt]] {
-  set channel [open $file]
-  set tracks_over 0
-  foreach line [split [read $channel] \n] {
-    if {[regexp {overflow:([0-9]+)} $line -> tracks]} {
-      incr tracks_over $tracks
-    }
+foreach line [split [read $channel] \n] {
+  if {[regexp {overflow:([0-9]+)} $line -> tracks]} {
+    incr overflow $tracks
   }
-  close $channel
-  puts "pre_detail_route: $tracks_over tracks over capacity in $file"
-  set overflow [expr {max($overflow, $tracks_over)}]
 }
+close $channel
+puts "pre_detail_route: $overflow tracks over capacity in $report"
 if {$overflow > $limit} {
   utl::error FLW 972 "pre_detail_route: $overflow tracks over capacity, more than $limit"
 }
 
 # The marked guides again, unmarked
+# The antenna repair saves the guides of the nets it changes marked congested when the route
+# before it overflowed, and the detailed router refuses them (DRT-0352, 11,582 guides in run
+# signoff-1). The last route of post_global_route.tcl saves every guide again unmarked, and
+# any guide still marked is unmarked and counted here.
 set marked {}
 foreach net [[ord::get_db_block] getNets] {
   foreach guide [$net getGuides] {
