@@ -6,22 +6,16 @@
 # of front-end input nets at the crowded west end of the arm (run top-route-4). The diodes are
 # inserted and connected by then, but the other cells stay FIRM, so their status is put back
 # before the diodes are legalized further away.
-# Every repair takes a margin of 20% on the ratio, so that nets close to the limit get a diode
-# too: the strict antenna deck's probe found a partition net at 200.2 against 200 that the
-# kit's deck passes (review finding P6). check_antennas has no margin, so callers learn from
-# the returned count of new diodes whether the repair found such a net.
 proc repair_antennas_legalized {args} {
-  set block [ord::get_db_block]
   set status [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     dict set status $inst [$inst getPlacementStatus]
   }
-  if {[catch {repair_antennas -ratio_margin 20 {*}$args} message]} {
+  if {[catch {repair_antennas {*}$args} message]} {
     puts "Antenna repair stopped in its legalization: $message"
     dict for {inst placement} $status {
       $inst setPlacementStatus $placement
     }
     detailed_placement -max_displacement {1500 100}
   }
-  return [expr {[llength [$block getInsts]] - [dict size $status]}]
 }

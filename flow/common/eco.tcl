@@ -92,7 +92,9 @@ proc eco_round {round} {
   repair_timing_helper -setup
   repair_timing_helper -hold
   # Antennas of the routed wires, where the flow left them to this stage
-  repair_antennas_legalized
+  if {[check_antennas]} {
+    repair_antennas_legalized
+  }
   detailed_placement
   check_placement -verbose
 
@@ -120,13 +122,12 @@ proc eco_round {round} {
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1]
   detailed_route {*}$route_args
-  # Antenna rounds, while the repair finds nets within its margin
   set antenna_rounds 0
-  while {$antenna_rounds < 3 && [repair_antennas_legalized] > 0} {
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas_legalized
     detailed_route {*}$route_args
     incr antenna_rounds
   }
-  check_antennas
   return $rerouted
 }
 

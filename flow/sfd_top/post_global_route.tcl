@@ -6,7 +6,7 @@
 # repairs only the last few nets. The detailed route reads the guides from the database, which
 # the repair's incremental route updates.
 source [file join [file dirname [info script]] .. common antenna_repair.tcl]
-repair_antennas_legalized -iterations 5
+repair_antennas_legalized -iterations 5 -ratio_margin 20
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
