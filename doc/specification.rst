@@ -526,11 +526,13 @@ divided by 0.54, plus 680,075 um2.
 
 The final cell area is not known at the floorplan. The floorplan generator takes the
 synthesized cell area without the buffers that synthesis inserted, which the
-floorplan stage removes, and grows it by 1.35 (``FLOORPLAN_CELL_GROWTH``) for the
-cells that the flow adds or enlarges later. Below, utilization with growth is this
-grown area over the region. The growth measured on the routed layouts, and the band
-that the floorplan check takes from it, are derived under Cell growth and the
-utilization band.
+floorplan stage removes, and adds what the flow adds later, class by class. Scan
+flip-flops and the clock tree grow with the flip-flops, so every flip-flop adds
+``FLOORPLAN_FLOP_AREA``. Ties, repair, port and SRAM input buffers, the scan stitch,
+hold buffers and antenna diodes grow with the logic, so the synthesized area is
+multiplied by ``FLOORPLAN_CELL_GROWTH``. Below, utilization with growth is this grown
+area over the region. Both settings, and the band that the floorplan check takes
+from them, are derived under Cell growth and the utilization band.
 
 The four SRAMs stand R90 and MXR90 along the outer edge in two pairs, with the pins
 of each pair facing each other across an 80 um channel. Inside the halos the channel
@@ -540,19 +542,32 @@ an SRAM input takes at most 0.6 ns of slew. So each SRAM input net whose driver
 stands more than 100 um away gets a buffer in the channel beside its pins after
 global placement, and the long wire ends on a cell input (finding P3). With halos the row of four macros is 965.36 um wide and 804.48 um tall.
 The logic fills an L around it, a strip along the spine edge that holds the mixers
-and accumulators and a strip along the arm. The logic east of the SRAMs is 0.8
+and accumulators and a strip along the arm. The logic east of the SRAMs is 0.65
 times as deep as the logic south of them (``FLOORPLAN_EAST_TO_SOUTH``). This ratio
 sets the partition's aspect, and through the spine the top region's utilization, as
 the next section shows. The macros block only Metal1 to Metal4, so Metal5 can cross
 them.
 
-The ports stand in the south 330 um of the spine edge (``FLOORPLAN_PIN_SPAN``). In
-the top, that part of every partition's edge faces the hub between the FFT SRAM
-pairs, whose R90 macros reach 798 um, with their halos, into the 1,141 um between the
-die edge and the partitions' inner edges. Only Metal5 crosses those macros, and the
-supply vias of their own grid take many of its tracks. With the ports spread along
-the whole edge, two thirds of them faced the SRAMs, and the top's first global route
-stopped converging at about 600 overflowing cells over them (run ``top-route-1``).
+The ports stand in the south 330 um of the spine edge (``FLOORPLAN_PIN_SPAN``), and
+in the top that part of every partition's edge must face the hub between the FFT
+SRAM pairs. Only Metal5 crosses those macros, and the supply vias of their own grid
+take many of its tracks. With the ports spread along the whole edge, two thirds of
+them faced the SRAMs, and the top's first global route stopped converging at about
+600 overflowing cells over them (run ``top-route-1``).
+
+The span is therefore a lower bound on the partition's height. The highest port
+must stand at least as far from the partition's outer edge as the FFT pairs reach
+past it (``FLOORPLAN_PIN_CLEARANCE``). With their halos, R90 pairs reach 798.26 um
+from the die edge and R0 pairs 476.46 um. Less the 11.34 um channel of the south
+partitions, that is 786.92 or 465.12 um past the partition's edge. With the ports'
+span and the core margin, a partition under R90 pairs must be at least 1,121 um tall
+and one under R0 pairs 799 um. The top of release 1.1 has R0 pairs (see Spine, arms
+and outline), so the clearance is 470 um and the partition at least 804 um tall. Where the cells alone would give a lower core, the generator raises it to
+this height and makes the logic east of the SRAMs shallower to keep the area. The
+port pitch is a whole number of Metal3 tracks, so the 220 ports and the gaps between
+their groups end 325.08 um above the south edge, a little short of the span. The
+floorplan check holds every placed partition to the span and the clearance, and
+every partition port of the placed top to the hub.
 
 Rotated SRAMs are unusual, so the first floorplan of each level must show two things
 before we rely on them. pdngen must reach the rotated macros' supply pins, whose
@@ -574,8 +589,8 @@ pair 804.48 x 482.68 um.
 
 The spine and the outline follow from a plan of the top's units (finding R7), which
 the floorplan generator makes from the synthesized netlist. Each unit's cell area,
-grown by 1.35, gets a region at 54% in the places the data flow gives it, filled in
-this order.
+grown by class from its own cells and flip-flops, gets a region at 54% in the places
+the data flow gives it, filled in this order.
 
 =================  ==========================================================
 Unit               Places, in order
@@ -593,10 +608,28 @@ Other units        The hub between the pairs. The reference lane and
 
 The generator starts from arms of ``FLOORPLAN_ARM_HEIGHT`` (60 um) and makes the
 3:2 outline taller, one row at a time, until every unit has its region at 54%. It
-does this for both SRAM arrangements and keeps the R90 pairs unless the R0 pairs
-give a smaller outline, since the R90 pairs' supply pins cross the TopMetal1 straps
-and their pin access was shown in the partition. The regions are a plan and not
+does this for both SRAM arrangements, and then counts in each the partition ports
+that stand level with an FFT SRAM or its halo. Of the arrangements that leave every
+port opposite the hub, it builds the one with the lower outline, and the R90 pairs
+on a tie, since their supply pins cross the TopMetal1 straps and their pin access
+was shown in the partition. The partitions of release 1.1 are 1,073.52 um tall, so
+R90 pairs would leave about 90 of the 880 partition ports opposite their macros
+(finding A3), and the top is built with R0 pairs. The regions are a plan and not
 fences. The floorplan check reports each unit's placed cells against its region.
+
+R0 pairs have their Metal4 supply pins parallel to the TopMetal1 straps, so the
+top's grid reaches them only where a strap happens to lie over a pin. On the R0
+floorplan pdngen made 43 VDD and 21 VSS via stacks to each macro, against 340 of each
+on R90 pairs, so over R0 pairs the SRAM grid must add straps that cross the pins
+before the drop at the SRAMs can be judged.
+
+The supply taps link every TopMetal2 strap that lies wholly in an arm to a strap of
+its rail over a partition, and they cannot link a strap that lies between two
+straps of the other rail. On the 60 um pitch of the straps, an arm of 80 um or more
+can hold three of them, depending on where its south edge falls. With the partition
+of release 1.1 the arms start at 1,077.30 um, 16.48 um below the first strap that
+lies wholly in them, so an arm lower than 96.48 um holds only two. The partition's
+aspect is chosen with this in mind (see Worked example).
 
 Each arm is at least 60 um tall, which gives 142 horizontal tracks on each of Metal3
 and Metal5 at their 0.42 um pitch. The west arm carries 162 front-end wires (126
@@ -646,6 +679,58 @@ top region then has 2,098,835 um2 free with R90 pairs, 53.6% with growth, and
 2,106,471 um2 with R0 pairs, 53.4%. Both need the same outline, so the R90 pairs
 stay.
 
+Release 1.1 removes logic at both levels while keeping nearly every flip-flop, and
+its outlines are derived again with the growth by class of Cell growth and the
+utilization band. The partition synthesizes to 12,796 cells without
+1,136 synthesis buffers, 187,117 um2 with 1,761 flip-flops, which grow to 282,357 um2
+and need 522,883 um2 of free area at 54%. Its aspect is the main choice left. For a
+given area, a taller partition widens the spine beyond what the top's units need,
+and a lower one narrows it until the generator makes the arms taller to fit them.
+We solved the top's unit plan for several aspects, with the top's own cells of
+release 1.0 under the current recipe (56,161 cells), and with those of the FFT, the
+register file and ``fetch`` 18%, 15% and 15% smaller, which is about 50,000 cells,
+the target of release 1.1.
+
+=====  ======================  ===========================  ===========================
+Ratio  Partition W x H (um)    Die, 56,161 cells            Die, about 50,000 cells
+=====  ======================  ===========================  ===========================
+0.5    1,107.36 x 1,088.64     7.716 mm2, arms 64.26 um     7.716 mm2, top region 47.1%
+0.6    1,126.08 x 1,073.52     7.690 mm2, arms 90.72 um     7.511 mm2, arms 64.26 um
+0.65   1,134.24 x 1,065.96     7.690 mm2, arms 105.84 um    7.487 mm2, arms 75.60 um
+0.7    1,141.92 x 1,058.40     7.690 mm2, arms 120.96 um    7.461 mm2, arms 86.94 um
+0.8    1,155.36 x 1,043.28     7.768 mm2, arms 162.54 um    7.461 mm2, arms 117.18 um
+=====  ======================  ===========================  ===========================
+
+The supply taps can link arms lower than 103.80, 88.92, 96.48, 104.04 and 89.16 um
+at these five heights. With the current top's cells only 0.5 stays below that, at a
+die 0.25 mm2 larger than needed for the target top. For the target, 0.65 leaves
+20.88 um of margin below the taps' limit at 0.026 mm2 above the least die, which 0.7
+gives with 17.10 um of margin, so we take 0.65. The partition's core is then
+1,124.64 x 1,058.40 um and its outline 1,134.24 x 1,065.96 um, 1.209 mm2 against
+1.385 mm2 in release 1.0, and the floorplan check puts its placed layout at 53.9% of
+the free area once the growth still to come is added (run ``chan-place-3``). It is frozen with the partition's RTL
+(``FLOORPLAN_CORE_SIZE``). Under R0 pairs the ports need only 804 um of height, so
+their bound does not bind. Under R90 pairs it would: the partition would have to be
+1,073.76 x 1,122.66 um, which makes the spine 1,326.96 um wide, leaves the top region
+at 43% with growth (39% at the target) and makes the die 8.19 mm2.
+
+With the top's cells of release 1.0 under the current recipe, the generator gives a
+die of 3,396.48 x 2,264.22 um (7.690 mm2), a spine of 1,114.32 um and arms of
+90.72 um, with R0 pairs. R90 pairs would need one row more and leave 90 of the 880
+partition ports opposite their macros. The top region has 2,056,303 um2 free, 53.8%
+with growth. Those arms are 1.8 um taller than the supply taps can link, so this
+outline serves placement only, and the top of 50,000 cells is expected to give about
+3,357 x 2,238 um (7.51 mm2) with 64 um arms.
+
+Against release 1.0's 8.45 mm2 (3,561.12 x 2,373.84 um) the die is 9.0% smaller,
+and it will be about 11% smaller at the target. Area alone limits it, since every
+region is within half a point of 54% with growth and the half point is the rounding
+of each outline to rows and sites. The 20 SRAMs with their halos take 3.40 mm2 of it,
+44%. The geometry that does bind is the partition's height, which must keep the
+ports opposite the hub. R0 pairs reach only 476.46 um from the die edge where R90
+pairs reach 798.26 um, so with R0 pairs the partition can take the aspect that the
+top needs.
+
 Sizes from the first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -677,19 +762,46 @@ FFT SRAM arrangement in the spine    R90 and MXR90 pairs at the north      ``top
                                      R0 and MX pairs
 ===================================  ====================================  ================
 
+The sizes of release 1.1 come from its first placements. The top's own cells are
+still those of release 1.0 under the current recipe, so its figures will move with
+its new RTL.
+
+===================================  ====================================  ================
+Quantity (release 1.1)               Measured                              Run
+===================================  ====================================  ================
+Partition cells                      12,796 (1,761 flip-flops), 187,117    ``chan-place-2``
+                                     um2
+Top's own cells                      56,161 (6,916 flip-flops), 794,606    ``top-place-2``
+                                     um2
+Partition outline W x H              1,134.24 x 1,065.96 um                ``chan-place-3``
+Partition core                       1,124.64 x 1,058.40 um                ``chan-place-3``
+Partition free area                  526,642 um2                           ``chan-place-3``
+Partition utilization                35.5% as synthesized, 53.6% with      ``chan-place-3``
+                                     growth, 48.4% as placed
+Die                                  3,396.48 x 2,264.22 um                ``top-place-3``
+Spine width                          1,114.32 um                           ``top-place-3``
+Arms                                 90.72 um                              ``top-place-3``
+Plain channel width at the die edge  11.34 to 15.36 um                     ``top-place-3``
+Top region free area                 2,056,303 um2                         ``top-place-3``
+Top region utilization               53.8% with growth, 48.7% as placed    ``top-place-3``
+FFT SRAM arrangement in the spine    R0 and MX pairs at the north and      ``top-place-3``
+                                     south ends (R90 pairs: 90 partition
+                                     ports opposite them)
+===================================  ====================================  ================
+
 Cell growth and the utilization band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan holds the synthesized cell area, grown by 1.35, at 54%. To see what
-the flow adds, we measured the cell area of every stage's database of the
-partition in run ``chan-route-3`` and of the top in run ``top-route-5`` with
+Release 1.0 held the synthesized cell area, grown by a single factor of 1.35, at
+54%. To see what the flow adds, we measured the cell area of every stage's database
+of the partition in run ``chan-route-3`` and of the top in run ``top-route-5`` with
 ``scripts/utilization_growth.py``. It counts cells as the floorplan check does, and
-divides by the area that the floorplan generator grows, which is 279,795 um2 in the
+divides by the area that the floorplan generator grows, which was 279,795 um2 in the
 partition and 832,824 um2 at the top. The utilization is over the check's region,
 701,298 um2 in the partition and 2,098,835 um2 in the top region.
 
 ==========================  ==================  ==================
-Stage                       Partition           Top
+Stage (release 1.0)         Partition           Top
 ==========================  ==================  ==================
 Floorplan                   1.169 (46.7%)       1.167 (46.3%)
 Placement                   1.273 (50.8%)       1.260 (50.0%)
@@ -701,14 +813,14 @@ ECO stage                   1.381 (55.1%)       1.428 (56.7%)
 
 The top's placed figure is the one that the floorplan check reported at placement
 in ``top-route-5``, because a later placement in the same work area replaced that
-run's placed database. Its clock tree database without the tree and hold cells
-gives the same 50.0%.
+run's placed database. A later placement of the same netlist in the same outline
+gives 1.266 (50.2%).
 
-After the ECO stage the growth breaks down as follows, each class as a share of the
+After the ECO stage the growth broke down as follows, each class as a share of the
 base.
 
 ==============================================  =========  =======
-Cells added or enlarged                         Partition  Top
+Cells added or enlarged (release 1.0)           Partition  Top
 ==============================================  =========  =======
 Scan flip-flops in place of plain ones          10.8%      11.7%
 Tie cells, one for each constant input          6.2%       5.0%
@@ -718,33 +830,77 @@ Hold buffers                                    0.6%       2.5%
 Antenna diodes                                  0.4%       1.1%
 ==============================================  =========  =======
 
-The factor of 1.35 was set before scan insertion was part of the flow. Scan and tie
-cells alone now give the 1.17 of the floorplan stage, and the repairs, the tree, the
-hold buffers and the diodes add 0.21 in the partition and 0.26 at the top, most of
-the difference being in the top's clock tree and hold buffers.
+Scan flip-flops and the clock tree, a fifth of the base at each level, grow with the
+flip-flops, while the rest grows with the logic. Release 1.1 removed about a third
+of the partition's logic and kept most of its flip-flops (1,761 of 2,078), so a
+single factor no longer fits. The floorplan therefore grows the synthesized area A
+of a level, or of a unit of the top, that holds F flip-flops to::
 
-A layout at 54% with the plan's growth therefore routes at 54% x 1.381 / 1.35 =
-55.2% in the partition and 54% x 1.428 / 1.35 = 57.1% at the top. The built outlines
-hold the grown area at 53.9% and 53.6%, because the partition outline is frozen and
-the top outline is made tall enough for every unit's region at 54%, which leaves some
-area over. The routed layouts came out at 55.1% and 56.7%.
+    A x FLOORPLAN_CELL_GROWTH + F x FLOORPLAN_FLOP_AREA
 
-The floorplan check accepts a routed layout from 53.5% to 57.6%. This is the range
-from the target with the plan's growth (54.0%) to the target with the larger
-measured growth (57.1%), widened by half a point on each side. The half point covers
-the area that the outline leaves over, 0.4 points at the top, and the ECO stage,
-which added 0.4 points at the top. A routed layout outside the band has grown by
-less than the plan or by more than these runs, and the growth factor must be looked
-at again before the outline is reused.
+The settings come from the first placement of release 1.1 at each level and from
+its clock tree step, measured again with ``scripts/utilization_growth.py``. The
+partition is run ``chan-place-2`` (12,796 cells without 1,136 synthesis buffers,
+187,117 um2 with 1,761 flip-flops). The top is run ``top-place-2``, in the outline
+of R0 pairs that the partition of release 1.1 gives, with the top's own cells of
+release 1.0 under the current synthesis recipe (56,161 cells, 794,606 um2 with
+6,916 flip-flops). What comes after the clock tree step (repairs at global route,
+antenna diodes and the ECO stage) cannot be measured before routing. It is taken
+from release 1.0 as a share of the base, from the clock tree to the ECO stage in the
+first table: 0.6% in the partition and 2.5% at the top.
 
-A placed database still lacks the clock tree, the hold buffers and the later
-repairs. From placement to the routed layout the partition grew by 1.085 and the top
-by 1.134. The check therefore holds a database without signal routing to the routed
-band divided by that growth, the low end by the larger factor and the high end by
-the smaller, which gives 47.2% to 53.1%. The placed partition (50.8%) and the placed
-top (50.0%) are inside it. The check is run on the legalized placement
-and on the routed layout, and a database between the clock tree and detailed
-routing is not one of its inputs. For example, in run ``top-route-4``, in the
-outline before the unit plan, the top was placed at 54.2% and routed at 60.8%, a
-growth of 1.122 between the two. Both bands reject these figures, the placed one
-already at placement.
+==============================================  ================  ================
+Class                                           Partition         Top
+==============================================  ================  ================
+Scan flip-flops in place of plain ones          14.51 um2 each    14.09 um2 each
+Clock tree, at the clock tree step              14.38 um2 each    10.45 um2 each
+Tie cells                                       8.1%              5.3%
+Repair, port and SRAM input buffers, stitch     14.1%             8.7%
+Hold buffers and repairs at the clock tree      0.9%              1.4%
+After the clock tree (release 1.0)              0.6%              2.5%
+``FLOORPLAN_FLOP_AREA``                         28.9 um2          24.5 um2
+``FLOORPLAN_CELL_GROWTH``                       1.237             1.179
+==============================================  ================  ================
+
+The clock tree is taken from the clock tree step of release 1.1 and not from the
+release 1.0 table, because that table comes from ``top-route-5``, which was built
+before the top's own clock tree script. The top's tree there was 14.8 um2 for each
+of its 6,916 flip-flops, against 10.45 um2 now. The signed-off top of release 1.0
+(run ``signoff-2``), with the same synthesis in the same outline, routed at 54.7%
+instead of 56.7%, and the smaller tree accounts for 1.4 of those 2 points. The
+partition's tree is the flow's own in both releases, 12.9 um2 a flip-flop in release
+1.0. With the release 1.0 figures alone the settings would be 27.4 um2 and 1.234 in
+the partition and 28.9 um2 and 1.179 at the top.
+
+For example, the top's 794,606 um2 and 6,916 flip-flops grow to 794,606 x 1.179 +
+6,916 x 24.5 = 1,106,300 um2, a factor of 1.392. The same flip-flops over the
+700,000 um2 or so of a top of 50,000 cells make that 1.421. The partition's
+187,117 um2 and 1,761 flip-flops grow to 282,400 um2, a factor of 1.509, where 1.35
+would have planned 252,600 um2 and routed the partition near 60%.
+
+The floorplan check accepts a routed layout from 53.0% to 55.0%, a point either
+side of the target. The figures that the settings take from one placement move
+between placements of one netlist. The partition placed again in its own outline
+(run ``chan-place-3``), 3.7% larger than the one it was measured in, gave 13.22 um2
+of tree a flip-flop (14.38 before), 0.5% of hold buffers (0.9%) and 0.5% more repair
+buffers, so single classes moved by up to 0.4 points of its region and the total by
+0.4. The outlines leave up to half a point over, since they grow a row or a site at
+a time and the top's until every unit fits, and in release 1.0 the ECO stage added
+0.4 points at the top. A routed layout outside the band has grown by less or more
+than the settings say, and they must be derived again before the outline is reused.
+
+A placed database still lacks the clock tree, the hold buffers and what comes after.
+The check adds them by class: ``FLOORPLAN_FLOP_AREA_AFTER_PLACEMENT`` for every
+placed flip-flop (the tree, 14.4 um2 in the partition and 10.5 um2 at the top), and
+``FLOORPLAN_PLACED_GROWTH`` on the placed cell area for the rest (1.011 and 1.031,
+which are the 1.5% and 3.9% of the base that come after placement, over the placed
+area). It then holds the estimate to the routed band. The partition of
+``chan-place-3`` is placed at 48.4% and estimated at 53.8%, and its clock tree step
+gave 53.0%, which the 0.6% still to come makes 53.2%. The top of ``top-place-2`` is
+placed at 48.2% and estimated at 53.0%, and its clock tree step gave 52.2%, or 53.2%
+with what is still to come. In its own outline (``top-place-3``) the top is placed at
+48.7% and estimated at 53.8%, and its clock tree step gave 52.8%, or 53.7% with what
+is still to come. The check is run on the legalized placement and on the routed
+layout. A database with clock tree cells but no signal routing is not one of its
+inputs, and the check fails on it.
+

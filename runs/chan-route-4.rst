@@ -2,10 +2,9 @@ chan-route-4: the first partition of release 1.1, and an antenna margin in the E
 =========================================================================================
 
 The partition of release 1.1 (iterative normalizer, Brent-Kung and Booth recipe) was
-built from synthesis through its ECO stage in a clone of main with the floorplan
-generator's first outline of release 1.1 (core 1,124.64 x 1,058.40 um, ``FLOORPLAN_EAST_TO_SOUTH``
-0.65), at 10 threads. That outline was replaced before it landed (0.6, core
-1,116.48 x 1,065.96 um), so this run decided the ECO stage only.
+built from synthesis through its ECO stage in a clone of main with the outline of
+release 1.1 (core 1,124.64 x 1,058.40 um, ``FLOORPLAN_EAST_TO_SOUTH`` 0.65), at 10
+threads.
 
 Through global route it was clean: 17,883 cells placed at 48.6% of the region, no
 overflow in the first or the incremental routes, and no setup violation left by the

@@ -20,10 +20,12 @@ import scan_trace  # noqa: E402
 import unit_plan  # noqa: E402
 
 
-# Band of a routed layout, and the growth from placement to routing that gives a placed one's
-# (Csardas-SFD specification, Floorplan, Cell growth and the utilization band)
-UTILIZATION_BAND = (0.535, 0.576)
-GROWTH_AFTER_PLACEMENT = (1.085, 1.134)
+# Band of a routed layout around the target utilization. A placed database is held to it with the
+# growth still to come by class, its clock tree by flip-flop and the rest over its placed cells
+# (Csardas-SFD specification, Floorplan, Cell growth and the utilization band).
+BAND_BELOW = 0.010
+BAND_ABOVE = 0.010
+CLOCK_TREE_CELLS = re.compile(r"^(clkbuf|clkload|clknet|delaybuf|clkarm|clkdelay|clkfeed)")
 CHANNEL_MAX_UM = 40.0
 SRAM_HALO_UM = 10.0
 SRAM_PREFIX = "RM_IHPSG13_"
@@ -217,23 +219,55 @@ def is_routed(block):
                if net.getSigType() not in ("POWER", "GROUND"))
 
 
-def check_utilization(check, level, block, srams, partitions, cells):
-    item = "utilization"
-    cell_area, region = utilization(level, block, srams, partitions, cells)
-    if region <= 0:
-        check.fail(item, "the region has no area")
-        return
-    value = cell_area / region
+def leaf_name(name):
+    # A slash escaped with a backslash is part of a name that the tool made from a net
+    return re.split(r"(?<!\\)/", name)[-1]
 
-    # Before routing the clock tree, hold buffers and later repairs are still to come
-    low, high = UTILIZATION_BAND
-    stage = "routed"
-    if not is_routed(block):
-        low, high = low / GROWTH_AFTER_PLACEMENT[1], high / GROWTH_AFTER_PLACEMENT[0]
-        stage = "placed"
-    message = (f"{cell_area:.0f} um2 of cells in {region:.0f} um2 of region, {value:.1%} "
-               f"(band {low:.1%} to {high:.1%}, {stage})")
-    if low <= value <= high:
+
+def utilization_verdict(cell_area, region, flops, routed, growth):
+    """Whether the level's utilization, as routed or as it will route, lies in the band, and why.
+
+    growth holds the level's FLOORPLAN_UTILIZATION, FLOORPLAN_FLOP_AREA_AFTER_PLACEMENT and
+    FLOORPLAN_PLACED_GROWTH as floats.
+    """
+    target = growth["FLOORPLAN_UTILIZATION"]
+    low, high = target - BAND_BELOW, target + BAND_ABOVE
+    band = f"band {low:.1%} to {high:.1%}"
+    if region <= 0:
+        return False, "the region has no area"
+    if routed:
+        value = cell_area / region
+        message = f"{cell_area:.0f} um2 of cells in {region:.0f} um2 of region, {value:.1%} routed ({band})"
+    else:
+        # Before the clock tree, hold buffers and later repairs
+        tree = flops * growth["FLOORPLAN_FLOP_AREA_AFTER_PLACEMENT"]
+        expected = cell_area * growth["FLOORPLAN_PLACED_GROWTH"] + tree
+        value = expected / region
+        message = (f"{cell_area:.0f} um2 of cells in {region:.0f} um2 of region, {cell_area / region:.1%} placed; "
+                   f"with the clock tree of {flops} flip-flops ({tree:.0f} um2) and a growth of "
+                   f"{growth['FLOORPLAN_PLACED_GROWTH']} for the rest, {expected:.0f} um2 or {value:.1%} when "
+                   f"routed ({band})")
+    return low <= value <= high, message
+
+
+def check_utilization(check, level, block, srams, partitions, cells, settings):
+    item = "utilization"
+    try:
+        growth = {name: float(settings[name]) for name in
+                  ("FLOORPLAN_UTILIZATION", "FLOORPLAN_FLOP_AREA_AFTER_PLACEMENT", "FLOORPLAN_PLACED_GROWTH")}
+    except (KeyError, ValueError) as error:
+        check.fail(item, f"no growth settings in the level's config.mk: {error}")
+        return
+    routed = is_routed(block)
+    tree = [inst.getName() for inst in cells if CLOCK_TREE_CELLS.match(leaf_name(inst.getName()))]
+    if tree and not routed:
+        check.fail(item, f"{len(tree)} clock tree cells such as {tree[0]} but no signal routing: a database between "
+                         f"the clock tree and the detailed route is not an input of this check")
+        return
+    cell_area, region = utilization(level, block, srams, partitions, cells)
+    flops = sum(1 for inst in cells if floorplan_db.is_flip_flop(inst.getMaster()))
+    passed, message = utilization_verdict(cell_area, region, flops, routed, growth)
+    if passed:
         check.ok(item, message)
     else:
         check.fail(item, message)
@@ -373,17 +407,100 @@ def check_pins(check, level, block):
         check.ok(item, f"{count} ports, {rule}")
 
 
+def sram_arrangement(srams):
+    """R90 or R0, the arrangement that every SRAM's orientation belongs to, or None."""
+    orients = {inst.getOrient() for inst in srams}
+    return next((name for name, allowed in SRAM_ORIENTS.items() if srams and orients <= allowed), None)
+
+
+def port_span_faults(heights, outline_height, span_end, clearance):
+    """Faults of a partition's port heights (um above its outline's south edge) against the end of their
+    span and the clearance from the outer edge that keeps them opposite the top's hub."""
+    faults = []
+    above = [height for height in heights if height > span_end + 1e-3]
+    if above:
+        faults.append(f"{len(above)} ports above the end of their span at {span_end:.2f} um, up to {max(above):.2f} um")
+    if heights and outline_height - max(heights) < clearance - 1e-3:
+        faults.append(f"the highest port is {outline_height - max(heights):.2f} um from the outer edge, under the "
+                      f"{clearance:.2f} um past which the top's FFT SRAMs end (outline {outline_height:.2f} um tall)")
+    return faults
+
+
+def check_port_span(check, block, settings):
+    item = "port span"
+    try:
+        span = float(settings["FLOORPLAN_PIN_SPAN"])
+        clearance = float(settings["FLOORPLAN_PIN_CLEARANCE"])
+    except (KeyError, ValueError) as error:
+        check.fail(item, f"no port span settings in the level's config.mk: {error}")
+        return
+    die = box_um(block, block.getDieArea())
+    core = box_um(block, block.getCoreArea())
+    heights = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = box_um(block, bterm.getBBox())
+        heights.append((box[1] + box[3]) / 2 - die[1])
+    if not heights:
+        check.fail(item, "no signal ports")
+        return
+    faults = port_span_faults(heights, die[3] - die[1], core[1] - die[1] + span, clearance)
+    for fault in faults:
+        check.fail(item, fault)
+    if not faults:
+        check.ok(item, f"{len(heights)} ports from {min(heights):.2f} to {max(heights):.2f} um, "
+                       f"{die[3] - die[1] - max(heights):.2f} um from the outer edge (at least {clearance:.0f} um)")
+
+
+def check_partition_ports(check, block, srams, partitions):
+    """Every partition port must stand opposite the hub between the FFT SRAM pairs."""
+    item = "partition ports"
+    if not srams or not partitions:
+        check.fail(item, "no FFT SRAMs or no partitions")
+        return
+    geometry, sram_boxes = unit_geometry(block, srams, partitions)
+    ports = []
+    for inst in partitions:
+        for iterm in inst.getITerms():
+            if scan_trace.is_supply(iterm) or iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+                continue
+            box = box_um(block, iterm.getBBox())
+            ports.append(((box[1] + box[3]) / 2, f"{inst.getName()}/{iterm.getMTerm().getName()}"))
+    opposite = set(unit_plan.ports_opposite_srams(geometry, sram_boxes, SRAM_HALO_UM, [y for y, _ in ports]))
+    names = [name for y, name in ports if y in opposite]
+    if names:
+        shown = " ".join(names[:6]) + (f" and {len(names) - 6} more" if len(names) > 6 else "")
+        check.fail(item, f"{len(names)} of {len(ports)} partition ports stand level with an FFT SRAM or its halo, "
+                         f"where only the SRAMs' own grid crosses them: {shown}")
+    else:
+        low = max(box[3] for box in sram_boxes if box[3] < (geometry.core[1] + geometry.core[3]) / 2) + SRAM_HALO_UM
+        high = min(box[1] for box in sram_boxes if box[1] > (geometry.core[1] + geometry.core[3]) / 2) - SRAM_HALO_UM
+        check.ok(item, f"{len(ports)} partition ports from y {min(y for y, _ in ports):.2f} to "
+                       f"{max(y for y, _ in ports):.2f} um, opposite the hub from {low:.2f} to {high:.2f} um")
+
+
 def check_sram_orientation(check, block, srams, settings, level):
     item = "macro orientation"
-    setting = settings.get("FLOORPLAN_SRAM_ORIENT", "")
     if not srams:
         if level == "partition":
             check.fail(item, "no SRAMs in the partition")
             return 1
         return 0
-    if setting not in SRAM_ORIENTS:
-        check.fail(item, f"FLOORPLAN_SRAM_ORIENT is '{setting}', expected R90 or R0")
-        return 1
+
+    # The partition's arrangement is a setting, the top's the generator's choice
+    if level == "partition":
+        setting = settings.get("FLOORPLAN_SRAM_ORIENT", "")
+        if setting not in SRAM_ORIENTS:
+            check.fail(item, f"FLOORPLAN_SRAM_ORIENT is '{setting}', expected R90 or R0")
+            return 1
+    else:
+        setting = sram_arrangement(srams)
+        if setting is None:
+            shown = ", ".join(f"{inst.getName()} {inst.getOrient()}" for inst in srams)
+            check.fail(item, f"the FFT SRAMs are neither all R90 and MXR90 nor all R0 and MX: {shown}")
+            return 1
+        settings = dict(settings, FLOORPLAN_SRAM_ORIENT=setting)
     faults = 0
     for inst in srams:
         if inst.getOrient() not in SRAM_ORIENTS[setting]:
@@ -447,7 +564,8 @@ def check_orientation(check, level, block, srams, partitions, settings):
                 check.fail(item, f"{inst.getName()} has its pins {side}, away from the spine")
                 faults += 1
     if not faults:
-        parts = [f"{len(srams)} SRAMs {settings.get('FLOORPLAN_SRAM_ORIENT', '')} in pin-facing pairs"] if srams else []
+        arrangement = settings.get("FLOORPLAN_SRAM_ORIENT", "") if level == "partition" else sram_arrangement(srams)
+        parts = [f"{len(srams)} SRAMs {arrangement} in pin-facing pairs"] if srams else []
         if level == "top":
             parts.append(f"{len(partitions)} partitions R0/MY/MX/R180 by quadrant, pins toward the spine")
         check.ok(item, ", ".join(parts))
@@ -504,10 +622,10 @@ def unit_geometry(block, srams, partitions):
     return geometry, [box_um(block, inst.getBBox()) for inst in srams]
 
 
-def synthesized_unit_areas(synth_db, liberty):
+def synthesized_unit_cells(synth_db, liberty):
     design = floorplan_db.open_design(synth_db)
     floorplan_db.tcl(design, f"read_liberty {liberty}")
-    return unit_plan.unit_cell_areas(design, design.getBlock())
+    return unit_plan.unit_cells(design, design.getBlock())
 
 
 def check_unit_plan(check, result, halo, placed):
@@ -560,17 +678,16 @@ def check_units(check, block, srams, partitions, cells, settings, synth_db, libe
     item = "unit plan"
     try:
         utilization = float(settings["FLOORPLAN_UTILIZATION"])
-        growth = float(settings["FLOORPLAN_CELL_GROWTH"])
+        growth = floorplan_db.Growth(float(settings["FLOORPLAN_CELL_GROWTH"]), float(settings["FLOORPLAN_FLOP_AREA"]))
         halo = float(settings["FLOORPLAN_SRAM_HALO"])
         channel = float(settings["FLOORPLAN_SRAM_CHANNEL"])
-        arrangement = settings["FLOORPLAN_SRAM_ORIENT"]
-        if not srams:
-            raise floorplan_db.FloorplanError("no SRAMs in the spine")
+        arrangement = sram_arrangement(srams)
+        if arrangement is None:
+            raise floorplan_db.FloorplanError("the FFT SRAMs are neither all R90 and MXR90 nor all R0 and MX")
         master = srams[0].getMaster()
         sram_size = (scan_trace.microns(block, master.getWidth()), scan_trace.microns(block, master.getHeight()))
         geometry, sram_boxes = unit_geometry(block, srams, partitions)
-        areas = synthesized_unit_areas(synth_db, liberty)
-        cell_areas = {unit: value * growth for unit, value in areas.items()}
+        cell_areas = unit_plan.grown_areas(synthesized_unit_cells(synth_db, liberty), growth)
         result = unit_plan.evaluate(arrangement, geometry, sram_boxes, sram_size, channel, halo, cell_areas,
                                     utilization)
     except (KeyError, ValueError, floorplan_db.FloorplanError) as error:
@@ -623,8 +740,10 @@ def main():
         return 1
     try:
         settings = flow_settings(args.config, ["MAX_ROUTING_LAYER", "FLOORPLAN_SRAM_ORIENT", "FLOORPLAN_UTILIZATION",
-                                               "FLOORPLAN_CELL_GROWTH", "FLOORPLAN_SRAM_HALO",
-                                               "FLOORPLAN_SRAM_CHANNEL"])
+                                               "FLOORPLAN_CELL_GROWTH", "FLOORPLAN_FLOP_AREA",
+                                               "FLOORPLAN_FLOP_AREA_AFTER_PLACEMENT", "FLOORPLAN_PLACED_GROWTH",
+                                               "FLOORPLAN_SRAM_HALO", "FLOORPLAN_SRAM_CHANNEL",
+                                               "FLOORPLAN_PIN_SPAN", "FLOORPLAN_PIN_CLEARANCE"])
         block = scan_trace.read_block(args.db)
     except (RuntimeError, scan_trace.TraceError, OSError) as error:
         check.fail("inputs", str(error))
@@ -638,12 +757,16 @@ def main():
     print(f"check_floorplan: {block.getName()} as {args.level}, {len(cells)} cells, {len(srams)} SRAMs, "
           f"{len(partitions)} partitions")
 
-    check_utilization(check, args.level, block, srams, partitions, cells)
+    check_utilization(check, args.level, block, srams, partitions, cells, settings)
     if args.level == "top":
         check_channels(check, block, partitions)
         check_units(check, block, srams, partitions, cells, settings, args.synth_db, args.liberty)
     check_keepouts(check, args.level, block, srams, partitions, cells)
     check_pins(check, args.level, block)
+    if args.level == "partition":
+        check_port_span(check, block, settings)
+    else:
+        check_partition_ports(check, block, srams, partitions)
     check_orientation(check, args.level, block, srams, partitions, settings)
     check_chains(check, args.level, block)
     check_settings(check, args.level, settings, block)

@@ -20,13 +20,14 @@ import floorplan_db  # noqa: E402
 ADDED = [
     ("diodes", r"^(ANTENNA|antenna|partition_antenna)"),
     ("ECO", r"^eco_"),
-    ("clock tree", r"^(clkbuf|clkload|clknet|delaybuf)"),
+    ("clock tree", r"^(clkbuf|clkload|clknet|delaybuf|clkarm|clkdelay|clkfeed|max_length)"),
     ("hold", r"^hold\d"),
     ("scan stitch", r"^scan_lockup"),
     ("SRAM input buffers", r"^sram_input_buffer_"),
     ("port buffers", r"^(input|output)\d"),
     ("repair", r"^(rebuffer|split|wire|max_cap|place|fanout|gain|load_slew|buffer)\d"),
 ]
+PER_FLOP = ["scan swap", "clock tree"]
 GROUPS = ["logic", "flip-flops", "scan swap", "resizing", "synthesis buffers", "synthesis inverters", "tie"] + \
     [name for name, _ in ADDED] + ["other added"]
 
@@ -51,9 +52,8 @@ def cell_kinds(synth_db, liberty):
             else:
                 kinds[name] = "logic"
     synthesized = {inst.getName(): inst.getMaster() for inst in block.getInsts() if inst.getMaster().isCore()}
-    base = sum(master_area(block, master) for master in synthesized.values()
-               if not design.isBuffer(master))
-    return kinds, {name: master.getName() for name, master in synthesized.items()}, base
+    base, _, flops = floorplan_db.standard_cell_area(design, block)
+    return kinds, {name: master.getName() for name, master in synthesized.items()}, base, flops
 
 
 def master_area(block, master):
@@ -121,7 +121,7 @@ def main():
         if not os.path.isfile(path):
             print(f"utilization_growth: {path} not found")
             return 1
-    kinds, synthesized, base = cell_kinds(args.synth_db, args.liberty)
+    kinds, synthesized, base, flops = cell_kinds(args.synth_db, args.liberty)
 
     # The synthesized netlist has no region yet, so it takes the first placed database's
     columns = []
@@ -133,7 +133,7 @@ def main():
     synth_areas, _, _ = stage_areas(args.synth_db, args.level, kinds, synthesized, region=columns[0][2])
     columns.insert(0, ("synthesis", synth_areas, columns[0][2]))
 
-    print(f"synthesized area without synthesis buffers (the floorplan's base): {base:.0f} um2")
+    print(f"synthesized area without synthesis buffers (the floorplan's base): {base:.0f} um2, {flops} flip-flops")
     print(f"{'class (um2)':22s}" + "".join(f"{label:>12s}" for label, _, _ in columns))
     for group in GROUPS:
         print(f"{group:22s}" + "".join(f"{areas[group]:12.0f}" for _, areas, _ in columns))
@@ -143,6 +143,13 @@ def main():
     print(f"{'region':22s}" + "".join(f"{region:12.0f}" for _, _, region in columns))
     print(f"{'utilization':22s}" + "".join(f"{total / region:12.1%}" for total, (_, _, region)
                                            in zip(totals, columns)))
+
+    # The floorplan's growth settings: scan flops and the tree by flip-flop, the rest over the base
+    print(f"{'by class':22s}" + "".join(f"{label:>12s}" for label, _, _ in columns))
+    for group in PER_FLOP:
+        print(f"{group + ' a flop':22s}" + "".join(f"{areas[group] / flops:12.2f}" for _, areas, _ in columns))
+    rest = [total - base - sum(areas[group] for group in PER_FLOP) for total, (_, areas, _) in zip(totals, columns)]
+    print(f"{'rest over base':22s}" + "".join(f"{value / base:12.3f}" for value in rest))
     return 0
 
 

@@ -39,7 +39,7 @@ def main():
         fp.tcl(design, f"read_liberty {liberty}")
 
     utilization = fp.setting("FLOORPLAN_UTILIZATION", float)
-    growth = fp.setting("FLOORPLAN_CELL_GROWTH", float)
+    growth = fp.Growth.from_settings()
     halo = fp.setting("FLOORPLAN_SRAM_HALO", float)
     channel = fp.setting("FLOORPLAN_SRAM_CHANNEL", float)
     orient = fp.setting("FLOORPLAN_SRAM_ORIENT")
@@ -63,8 +63,9 @@ def main():
     depth = master.getHeight() / dbu
 
     # Cell area and the free area it needs
-    cell_area, buffers = fp.standard_cell_area(design, block)
-    free_needed = cell_area * growth / utilization
+    cell_area, buffers, flops = fp.standard_cell_area(design, block)
+    grown_area = growth.grown(cell_area, flops)
+    free_needed = grown_area / utilization
 
     # SRAM row, drawn as u_chan0 (R0, north-west) sees it: on the north edge from the west corner,
     # pins facing across each pair's channel, logic south and east, ports on the east (spine) edge
@@ -103,17 +104,34 @@ def main():
         height = fp.snap_up(row_height_um + halo + south_depth, row_height)
         return (0.0, 0.0, width, height)
 
+    def least(make_core):
+        low, high = 0.0, 2000.0
+        if free_area(make_core(high)) < free_needed:
+            raise fp.FloorplanError("no outline up to 2 mm of logic depth holds the cells")
+        while high - low > 0.1:
+            middle = (low + high) / 2
+            if free_area(make_core(middle)) >= free_needed:
+                high = middle
+            else:
+                low = middle
+        return make_core(high)
+
     # Smallest core whose free area holds the grown cells
-    low, high = 0.0, 2000.0
-    if free_area(core_for(high)) < free_needed:
-        raise fp.FloorplanError("no outline up to 2 mm of logic depth holds the cells")
-    while high - low > 0.1:
-        middle = (low + high) / 2
-        if free_area(core_for(middle)) >= free_needed:
-            high = middle
-        else:
-            low = middle
-    core_size = core_for(high)
+    core_size = least(core_for)
+
+    # In the top, the FFT SRAM pairs reach FLOORPLAN_PIN_CLEARANCE past the partition's outer edge,
+    # and the ports must stand beyond them, opposite the hub. So the ports' span is a lower bound on
+    # the height, and where it binds the logic east of the SRAMs is made shallower to suit.
+    margin_y = row_height
+    pin_span = fp.setting("FLOORPLAN_PIN_SPAN", float)
+    clearance = fp.setting("FLOORPLAN_PIN_CLEARANCE", float)
+    least_height = fp.snap_up(pin_span + clearance - margin_y, row_height)
+    if core_size[3] < least_height:
+        print(f"  core height {core_size[3]:.2f} um raised to {least_height:.2f} um for the ports")
+        core_size = least(lambda east_depth: (0.0, 0.0, fp.snap_up(row_width + halo + east_depth, site_width),
+                                              least_height))
+    else:
+        print(f"  core height {core_size[3]:.2f} um, at least {least_height:.2f} um for the ports")
 
     # A frozen outline: the top is floorplanned around the partition, so a later synthesis of the
     # partition keeps the core that the top was built for, as long as it still holds the cells
@@ -122,12 +140,14 @@ def main():
         width, height = (float(value) for value in frozen.split())
         if free_area((0.0, 0.0, width, height)) < free_needed:
             raise fp.FloorplanError(f"the frozen core {width} x {height} um no longer holds the cells")
+        if height < least_height:
+            raise fp.FloorplanError(f"the frozen core {width} x {height} um is lower than the {least_height:.2f} um "
+                                    f"that the ports need")
         print(f"  core frozen at {width} x {height} um, derived {core_size[2]:.2f} x {core_size[3]:.2f} um")
         core_size = (0.0, 0.0, width, height)
 
     # Die with a margin for port escape, core corners on the track grid
     margin_x = 10 * site_width
-    margin_y = row_height
     core = (margin_x, margin_y, margin_x + core_size[2], margin_y + core_size[3])
     die = (0.0, 0.0, core[2] + margin_x, core[3] + margin_y)
     fp.tcl(design, f"initialize_floorplan -die_area {{{' '.join(map(str, die))}}} "
@@ -143,10 +163,11 @@ def main():
 
     free = free_area(core)
     print(f"sfd_chan floorplan: {len(srams)} x {sram_name} {orient}, halo {halo} um, channel {channel} um")
-    print(f"  standard cells {cell_area:.0f} um2 without {buffers} synthesis buffers, growth {growth}")
+    print(f"  standard cells {cell_area:.0f} um2 without {buffers} synthesis buffers, {flops} flip-flops, "
+          f"{growth.describe()}: {grown_area:.0f} um2")
     print(f"  core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, die {die[2]:.2f} x {die[3]:.2f} um")
     print(f"  free area {free:.0f} um2, utilization {cell_area / free:.1%} as synthesized, "
-          f"{cell_area * growth / free:.1%} with growth")
+          f"{grown_area / free:.1%} with growth")
 
     # Tracks come again from the flow's floorplan step
     for grid in list(block.getTrackGrids()):

@@ -8,6 +8,10 @@ import odb
 from openroad import Design, Tech
 
 
+# Flip-flops of the kit, plain and scan
+FLIP_FLOP = re.compile(r"^sg13g2_s?df")
+
+
 class FloorplanError(Exception):
     pass
 
@@ -97,10 +101,12 @@ def grow(rect, margin):
 
 
 def standard_cell_area(design, block):
-    """Area of the standard cells in um2, without the buffers that synthesis inserted."""
+    """Area of the standard cells in um2 without the buffers that synthesis inserted, the number of
+    those buffers, and the number of flip-flops."""
     dbu = block.getDbUnitsPerMicron()
     area = 0.0
     buffers = 0
+    flops = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if not master.isCore():
@@ -109,7 +115,35 @@ def standard_cell_area(design, block):
             buffers += 1
             continue
         area += master.getWidth() * master.getHeight() / dbu / dbu
-    return area, buffers
+        flops += is_flip_flop(master)
+    return area, buffers, flops
+
+
+def is_flip_flop(master):
+    return FLIP_FLOP.match(master.getName()) is not None
+
+
+class Growth:
+    """Cell area that the flow adds after synthesis, by class.
+
+    Scan flops and the clock tree grow with the flip-flops (flop_area, um2 each), and ties, repair,
+    port and SRAM input buffers, the stitch, hold buffers and diodes with the synthesized area
+    (factor). The settings are derived in the specification (Cell growth and the utilization band).
+    """
+
+    def __init__(self, factor, flop_area):
+        self.factor = factor
+        self.flop_area = flop_area
+
+    @classmethod
+    def from_settings(cls):
+        return cls(setting("FLOORPLAN_CELL_GROWTH", float), setting("FLOORPLAN_FLOP_AREA", float))
+
+    def grown(self, area, flops):
+        return area * self.factor + flops * self.flop_area
+
+    def describe(self):
+        return f"growth {self.factor} and {self.flop_area} um2 a flip-flop"
 
 
 def pin_side(inst):

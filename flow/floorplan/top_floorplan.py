@@ -41,7 +41,7 @@ def main():
         fp.tcl(design, f"read_liberty {liberty}")
 
     utilization = fp.setting("FLOORPLAN_UTILIZATION", float)
-    growth = fp.setting("FLOORPLAN_CELL_GROWTH", float)
+    growth = fp.Growth.from_settings()
     sram_halo = fp.setting("FLOORPLAN_SRAM_HALO", float)
     sram_channel = fp.setting("FLOORPLAN_SRAM_CHANNEL", float)
     edge_channel = fp.setting("FLOORPLAN_EDGE_CHANNEL", float)
@@ -65,8 +65,8 @@ def main():
     partition_master = next(iter(partitions.values())).getMaster()
     partition_width = partition_master.getWidth() / dbu
     partition_height = partition_master.getHeight() / dbu
-    sram_width = srams[0].getMaster().getHeight() / dbu
-    sram_height = srams[0].getMaster().getWidth() / dbu
+    sram_master = srams[0].getMaster()
+    sram_size = (sram_master.getWidth() / dbu, sram_master.getHeight() / dbu)
 
     # Outline: 3:2, with the partitions in the corners, the spine taking the width between them and
     # the arms the height. The height is the least at which every unit of the top has its region in
@@ -74,33 +74,40 @@ def main():
     # arm of at least FLOORPLAN_ARM_HEIGHT. Every gap other than the spine and the arms is a plain
     # channel.
     sizes = (partition_width, partition_height, edge_channel, site_width, row_height)
-    sram_size = (sram_height, sram_width)
-    cell_areas = {unit: value * growth for unit, value in unit_plan.unit_cell_areas(design, block).items()}
+    unit_cells = unit_plan.unit_cells(design, block)
+    cell_areas = unit_plan.grown_areas(unit_cells, growth)
+    port_heights = partition_port_heights(partition_master, dbu)
     least = fp.snap_up(2 * partition_height + arm + 2 * edge_channel, row_height)
     solved = {}
     for arrangement in unit_plan.ARRANGEMENTS:
         height = least
-        while not unit_fit(arrangement, height, sizes, sram_size, sram_channel, sram_halo, cell_areas, utilization):
+        while height <= 2 * least and not unit_fit(arrangement, height, sizes, sram_size, sram_channel, sram_halo,
+                                                   cell_areas, utilization):
             height += row_height
-            if height > 2 * least:
-                raise fp.FloorplanError(f"the units do not fit {arrangement} SRAMs at {utilization:.0%} up to a "
-                                        f"height of {height:.2f} um")
-        solved[arrangement] = height
-        print(f"  outline for {arrangement} SRAMs: height {height:.2f} um, arm {height - least + arm:.2f} um")
+        if height > 2 * least:
+            print(f"  outline for {arrangement} SRAMs: none, the units do not fit at {utilization:.0%} up to a "
+                  f"height of {2 * least:.2f} um")
+            continue
+        opposite = ports_opposite(arrangement, height, sizes, sram_size, sram_channel, sram_halo, port_heights)
+        solved[arrangement] = (height, opposite)
+        boxes = outline(height, sizes)[3]
+        print(f"  outline for {arrangement} SRAMs: height {height:.2f} um, arms "
+              f"{boxes['u_chan0'][1] - boxes['u_chan2'][3]:.2f} um, {opposite} of {4 * len(port_heights)} partition "
+              f"ports level with the FFT SRAMs")
 
-    # R90 pairs are kept unless R0 stacks give a smaller outline, since their supply pins cross the
-    # TopMetal1 straps and their pin access was confirmed at the partition
-    if solved["R0"] < solved["R90"]:
-        raise fp.FloorplanError(f"R0 stacks fit a height of {solved['R0']:.2f} um against {solved['R90']:.2f} um "
-                                f"for R90 pairs: the generator builds R90 pairs only")
-    height = solved["R90"]
-    arm = height - least + arm
+    # Only Metal5 crosses the FFT SRAMs, and their grid's vias take many of its tracks, so a partition
+    # port opposite a pair is reached round it (the overflow of run top-route-1). Of the arrangements
+    # that leave every port facing the hub, the one with the lower outline is built, and R90 pairs on
+    # a tie, since their supply pins cross the TopMetal1 straps.
+    usable = [arrangement for arrangement in solved if solved[arrangement][1] == 0]
+    if not usable:
+        raise fp.FloorplanError("no SRAM arrangement holds the units with every partition port facing the hub")
+    built = min(usable, key=lambda arrangement: (solved[arrangement][0], arrangement != "R90"))
+    height = solved[built][0]
     die, core, spine_x, boxes = outline(height, sizes)
+    arm = boxes["u_chan0"][1] - boxes["u_chan2"][3]
     width = die[2]
     spine = spine_x[1] - spine_x[0]
-    pair_width = 2 * sram_width + sram_channel
-    if spine < pair_width + 2 * sram_halo:
-        raise fp.FloorplanError(f"spine of {spine:.1f} um is narrower than an SRAM pair of {pair_width:.1f} um")
     fp.tcl(design, f"initialize_floorplan -die_area {{{' '.join(map(str, die))}}} "
                    f"-core_area {{{' '.join(map(str, core))}}} -site {site.getName()}")
     fp.tcl(design, f"source {fp.setting('MAKE_TRACKS')}")
@@ -116,24 +123,22 @@ def main():
             odb.dbBlockage_create(block, *[round(value * dbu) for value in box])
         print(f"  {name} {orient} at ({x:.2f}, {y:.2f}), channels {len(blockages)}")
 
-    # FFT SRAMs: R90 pairs at the north and south ends of the spine, pins facing across each pair's channel
-    pair_x = fp.snap_down((spine_x[0] + spine_x[1] - pair_width) / 2, site_width)
-    sram_boxes = []
-    for index, inst in enumerate(srams):
-        pair, member = divmod(index, 2)
-        x = pair_x + member * (sram_width + sram_channel)
-        y = core[3] - sram_height if pair == 0 else core[1]
-        orient, side = [("R90", "east"), ("MXR90", "west")][member]
-        place_fixed(inst, orient, x, y, sram_halo, dbu)
+    # FFT SRAMs: a pair at the north and at the south end of the spine, pins facing across each pair's
+    # channel, R90 pairs side by side and R0 pairs one above the other
+    geometry = unit_plan.Geometry.from_partitions(core, list(partition_boxes.values()), site_width)
+    sram_boxes = unit_plan.sram_boxes(geometry, built, sram_size, sram_channel)
+    faces = {"R90": [("R90", "east"), ("MXR90", "west")], "R0": [("MX", "north"), ("R0", "south")]}[built]
+    for index, (inst, box) in enumerate(zip(srams, sram_boxes)):
+        orient, side = faces[index % 2]
+        place_fixed(inst, orient, box[0], box[1], sram_halo, dbu)
         if fp.pin_side(inst) != side:
             raise fp.FloorplanError(f"{inst.getName()} {orient} has its pins {fp.pin_side(inst)}, not {side}")
-        sram_boxes.append((x, y, x + sram_width, y + sram_height))
-        print(f"  {inst.getName()} {orient} at ({x:.2f}, {y:.2f}), pins {side}")
+        print(f"  {inst.getName()} {orient} at ({box[0]:.2f}, {box[1]:.2f}), pins {side}")
 
     fp.tcl(design, f"cut_rows -halo_width_x {max(sram_halo, partition_halo)} -halo_width_y {max(sram_halo, partition_halo)}")
 
     # Ports
-    arm_centre = edge_channel + partition_height + arm / 2
+    arm_centre = boxes["u_chan2"][3] + arm / 2
     placed = place_edge(design, block, die, "north", NORTH_PORTS, (spine_x[0], spine_x[1]), ["Metal4"])
     placed += place_edge(design, block, die, "west", WEST_PORTS, (arm_centre, arm_centre), ["Metal3", "Metal5"])
     placed += place_edge(design, block, die, "east", EAST_PORTS, (arm_centre, arm_centre), ["Metal3", "Metal5"])
@@ -143,29 +148,32 @@ def main():
         raise fp.FloorplanError(f"ports in no group: {' '.join(unplaced[:10])}")
 
     # Top region utilization, the spine and arms less the SRAMs and their halos
-    cell_area, buffers = fp.standard_cell_area(design, block)
+    cell_area, buffers, flops = fp.standard_cell_area(design, block)
+    grown_area = sum(cell_areas.values())
     region = width * height - sum(area(box) for box in partition_boxes.values())
     region -= sum(area(box) for name, box in partition_boxes.items()
                   for box in plain_channels(box, PARTITIONS[name][0], PARTITIONS[name][1], die))
     blocked = fp.union_area([fp.clip(fp.grow(box, sram_halo), core) for box in sram_boxes])
     free = region - blocked
-    print(f"sfd_top floorplan: die {width:.2f} x {height:.2f} um, spine {spine:.2f} um, arms {arm:.2f} um")
-    print(f"  standard cells {cell_area:.0f} um2 without {buffers} synthesis buffers, growth {growth}")
+    print(f"sfd_top floorplan: die {width:.2f} x {height:.2f} um ({width * height / 1e6:.2f} mm2), "
+          f"spine {spine:.2f} um, arms {arm:.2f} um")
+    print(f"  standard cells {cell_area:.0f} um2 without {buffers} synthesis buffers, {flops} flip-flops, "
+          f"{growth.describe()}: {grown_area:.0f} um2")
     print(f"  top region free area {free:.0f} um2, utilization {cell_area / free:.1%} as synthesized, "
-          f"{cell_area * growth / free:.1%} with growth, target {utilization:.0%}")
+          f"{grown_area / free:.1%} with growth, target {utilization:.0%}")
 
-    # Unit plan of the spine and arms, for the R90 pairs placed above and for R0 stacks
-    geometry = unit_plan.Geometry.from_partitions(core, list(partition_boxes.values()), site_width)
-    results = unit_plan.compare(geometry, sram_boxes, (sram_height, sram_width), sram_channel, sram_halo,
-                                cell_areas, utilization)
+    # Unit plan of the spine and arms, for the SRAMs placed above and for the other arrangement in the
+    # same outline
+    results = unit_plan.compare(geometry, built, sram_boxes, sram_size, sram_channel, sram_halo, cell_areas,
+                                utilization)
     lines = []
     for arrangement in unit_plan.ARRANGEMENTS:
-        result = results[arrangement]
-        unit_plan.report(result["plan"], result["fitting"], result["spine"], lines)
+        unit_plan.report_result(arrangement, results[arrangement], lines)
     print("\n".join(lines))
-    print(f"  SRAM arrangement: R90 pairs, in a height of {solved['R90']:.2f} um against {solved['R0']:.2f} um "
-          f"for R0 stacks")
-    problem = unit_plan.shortfall(results["R90"])
+    others = "".join(f", against {solved[other][0]:.2f} um for {other} pairs with {solved[other][1]} ports opposite"
+                     for other in solved if other != built)
+    print(f"  SRAM arrangement: {built} pairs, in a height of {height:.2f} um{others}")
+    problem = unit_plan.shortfall(results[built])
     if problem:
         raise fp.FloorplanError(problem)
 
@@ -213,7 +221,37 @@ def unit_fit(arrangement, height, sizes, sram_size, channel, halo, cell_areas, u
     _, core, _, boxes = outline(height, sizes)
     geometry = unit_plan.Geometry.from_partitions(core, list(boxes.values()), sizes[3])
     srams = unit_plan.sram_boxes(geometry, arrangement, sram_size, channel)
-    return unit_plan.plan_units(arrangement, geometry, srams, halo, cell_areas, utilization).fits
+    try:
+        return unit_plan.plan_units(arrangement, geometry, srams, halo, cell_areas, utilization).fits
+    except fp.FloorplanError:
+        # A spine narrower than an SRAM pair with its halos
+        return False
+
+
+def partition_port_heights(master, dbu):
+    """Heights of the partition's signal pins above its south edge, as drawn (R0), in um."""
+    heights = []
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        box = mterm.getBBox()
+        heights.append((box.yMin() + box.yMax()) / 2 / dbu)
+    if not heights:
+        raise fp.FloorplanError(f"{master.getName()} has no signal pins")
+    return heights
+
+
+def ports_opposite(arrangement, height, sizes, sram_size, channel, halo, port_heights):
+    """Partition ports level with an FFT SRAM pair or its halos, in the outline of this height."""
+    _, core, _, boxes = outline(height, sizes)
+    geometry = unit_plan.Geometry.from_partitions(core, list(boxes.values()), sizes[3])
+    srams = unit_plan.sram_boxes(geometry, arrangement, sram_size, channel)
+    ports = []
+    for name, (row, _, _) in PARTITIONS.items():
+        box = boxes[name]
+        # MX and R180 turn the partition's south edge to the north
+        ports += [box[1] + value if row == "north" else box[3] - value for value in port_heights]
+    return len(unit_plan.ports_opposite_srams(geometry, srams, halo, ports))
 
 
 def place_fixed(inst, orient, x, y, halo, dbu):

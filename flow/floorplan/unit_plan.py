@@ -33,17 +33,24 @@ def unit_of(name):
     return name.split("/", 1)[0] if "/" in name else TOP_LEVEL
 
 
-def unit_cell_areas(design, block):
-    """Standard-cell area of each unit in um2, counted as floorplan_db.standard_cell_area counts."""
+def unit_cells(design, block):
+    """Standard-cell area in um2 and flip-flops of each unit, counted as floorplan_db.standard_cell_area
+    counts."""
     dbu = block.getDbUnitsPerMicron()
-    areas = {}
+    cells = {}
     for inst in block.getInsts():
         master = inst.getMaster()
         if not master.isCore() or design.isBuffer(master):
             continue
-        unit = unit_of(inst.getName())
-        areas[unit] = areas.get(unit, 0.0) + master.getWidth() * master.getHeight() / dbu / dbu
-    return areas
+        unit = cells.setdefault(unit_of(inst.getName()), [0.0, 0])
+        unit[0] += master.getWidth() * master.getHeight() / dbu / dbu
+        unit[1] += fp.is_flip_flop(master)
+    return {name: tuple(value) for name, value in cells.items()}
+
+
+def grown_areas(cells, growth):
+    """Each unit's cell area with the growth of its own cells and flip-flops."""
+    return {unit: growth.grown(area, flops) for unit, (area, flops) in cells.items()}
 
 
 class Geometry:
@@ -278,13 +285,28 @@ def needed_spine(arrangement, geometry, sram_size, channel, halo, cell_areas, ut
     return fp.snap_up(high, geometry.site_width)
 
 
-def compare(geometry, built_srams, sram_size, channel, halo, cell_areas, utilization):
+def ports_opposite_srams(geometry, srams, halo, heights):
+    """The partition port heights that stand level with an SRAM or its halo, rather than with the hub."""
+    blocks = [fp.clip(fp.grow(box, halo), geometry.core) for box in srams]
+    return [height for height in heights if any(block[1] <= height <= block[3] for block in blocks if block)]
+
+
+def compare(geometry, built, built_srams, sram_size, channel, halo, cell_areas, utilization):
     """The plan of each SRAM arrangement, with the built one taken from the placed SRAMs."""
     results = {}
     for arrangement in ARRANGEMENTS:
-        srams = built_srams if arrangement == "R90" else sram_boxes(geometry, arrangement, sram_size, channel)
-        results[arrangement] = evaluate(arrangement, geometry, srams, sram_size, channel, halo, cell_areas,
-                                        utilization)
+        if arrangement == built:
+            results[arrangement] = evaluate(arrangement, geometry, built_srams, sram_size, channel, halo, cell_areas,
+                                            utilization)
+            continue
+
+        # The other arrangement's pairs may not fit this spine at all
+        try:
+            srams = sram_boxes(geometry, arrangement, sram_size, channel)
+            results[arrangement] = evaluate(arrangement, geometry, srams, sram_size, channel, halo, cell_areas,
+                                            utilization)
+        except fp.FloorplanError as error:
+            results[arrangement] = {"error": str(error)}
     return results
 
 
@@ -327,6 +349,14 @@ def evaluate(arrangement, geometry, srams, sram_size, channel, halo, cell_areas,
 
 def describe(box):
     return f"({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})"
+
+
+def report_result(arrangement, result, lines):
+    """Lines on one arrangement's evaluation by compare."""
+    if "error" in result:
+        lines.append(f"  unit plan {arrangement}: none, {result['error']}")
+        return lines
+    return report(result["plan"], result["fitting"], result["spine"], lines)
 
 
 def report(plan, fitting, spine, lines):

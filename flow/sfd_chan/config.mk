@@ -12,22 +12,32 @@ export SFD_SDC = $(SDC_FILE)
 # The outline, SRAM placement, halos and pins come from flow/floorplan/chan_floorplan.py.
 export FLOORPLAN_DEF = $(WORK_HOME)/floorplan/sfd_chan.def
 export FLOORPLAN_UTILIZATION = 0.54
-# Scan, tie, repair, clock-tree and hold cells; the growth measured on the routed layouts is derived
-# in the specification (Cell growth and the utilization band)
-export FLOORPLAN_CELL_GROWTH = 1.35
+# Growth from the synthesized cells to the routed layout by class, derived in the specification
+# (Cell growth and the utilization band). Each flip-flop adds 14.5 um2 for its scan flop and
+# 14.4 um2 of clock tree, and ties, buffers, stitch, hold cells and diodes add 23.7% to the
+# synthesized area.
+export FLOORPLAN_FLOP_AREA = 28.9
+export FLOORPLAN_CELL_GROWTH = 1.237
+# What a placed layout still lacks: the tree by flip-flop, and the hold cells, diodes and later
+# repairs over its cell area
+export FLOORPLAN_FLOP_AREA_AFTER_PLACEMENT = 14.4
+export FLOORPLAN_PLACED_GROWTH = 1.011
 export FLOORPLAN_SRAM_HALO = 10
 export FLOORPLAN_SRAM_CHANNEL = 80
 export FLOORPLAN_SRAM_ORIENT = R90
-# The logic east of the SRAMs is 0.8 times as deep as the logic south of them. The taller
-# partition makes the 3:2 die tall enough for a spine that holds the top's cells at 54%.
-export FLOORPLAN_EAST_TO_SOUTH = 0.8
-# Ports stand in the south 330 um of the spine edge. In the top, that part of the edge faces the
-# hub between the FFT SRAM pairs, whose R90 macros reach 798 um (with halo) into the 1,141 um
-# from the die edge to the partitions' inner edges.
+# The logic east of the SRAMs is 0.65 times as deep as the logic south of them. This aspect gives
+# the least die in which the top's units fit at 54% with arms that the supply taps can link
+# (specification, Worked example).
+export FLOORPLAN_EAST_TO_SOUTH = 0.65
+# Ports stand in the south 330 um of the spine edge, which must face the top's hub between its
+# FFT SRAM pairs. Those pairs, R0 and MX one above the other, reach 476.46 um from the die edge
+# with their halos, 465.12 um past the outer edge of a partition 11.34 um from the die edge. The
+# ports therefore keep 470 um from the outer edge, which makes the outline at least 804 um tall.
 export FLOORPLAN_PIN_SPAN = 330
-# Outline frozen at the one the top was floorplanned for (run chan-place-1): a later synthesis
-# came out one site narrower (run chan-route-3)
-export FLOORPLAN_CORE_SIZE = 1215.84 1122.66
+export FLOORPLAN_PIN_CLEARANCE = 470
+# Outline derived at 54% for the partition of release 1.1 (run chan-place-3) and frozen with it,
+# since the top is floorplanned around it
+export FLOORPLAN_CORE_SIZE = 1124.64 1058.40
 export POST_FLOORPLAN_TCL = $(CHAN_SCRIPTS)/post_floorplan.tcl
 
 # Scan chains, stitched in placement order, then buffers at the SRAM inputs

@@ -25,10 +25,16 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export FLOORPLAN_DEF = $(WORK_HOME)/floorplan/sfd_top.def
 export FLOORPLAN_PARTITION_MASTER = sfd_chan
 export FLOORPLAN_UTILIZATION = 0.54
-export FLOORPLAN_CELL_GROWTH = 1.35
+# Growth by class, as in the partition: 14.1 um2 of scan flop and 10.5 um2 of clock tree a
+# flip-flop, and 17.9% on the synthesized area (specification, Cell growth and the utilization band)
+export FLOORPLAN_FLOP_AREA = 24.5
+export FLOORPLAN_CELL_GROWTH = 1.179
+export FLOORPLAN_FLOP_AREA_AFTER_PLACEMENT = 10.5
+export FLOORPLAN_PLACED_GROWTH = 1.031
+# The generator builds the FFT SRAMs as R90 or as R0 pairs, whichever gives the lower outline with
+# every partition port facing the hub
 export FLOORPLAN_SRAM_HALO = 10
 export FLOORPLAN_SRAM_CHANNEL = 80
-export FLOORPLAN_SRAM_ORIENT = R90
 export FLOORPLAN_EDGE_CHANNEL = 15
 # The least arm height; the generator makes the outline taller until every unit of the top has
 # its region at the target utilization

@@ -100,6 +100,67 @@ class UnitPlanTest(unittest.TestCase):
         self.assertEqual(failures, 1, output)
         self.assertIn("FAIL unit plan: the units do not fit", output)
 
+    def test_other_arrangement_in_a_narrow_spine(self):
+        geometry = unit_plan.Geometry.from_partitions(self.case["core"], self.case["partitions"],
+                                                      self.case["site_width"]).with_spine(700.0)
+        srams = unit_plan.sram_boxes(geometry, "R90", self.case["sram_size"], self.case["sram_channel"])
+        results = unit_plan.compare(geometry, "R90", srams, self.case["sram_size"], self.case["sram_channel"],
+                                    self.case["sram_halo"], self.case["cell_areas"], self.case["utilization"])
+        self.assertIn("plan", results["R90"])
+        self.assertIn("wider than the spine", results["R0"]["error"])
+        self.assertIn("unit plan R0: none", "".join(unit_plan.report_result("R0", results["R0"], [])))
+
+
+class GrowthTest(unittest.TestCase):
+    def test_flip_flops_and_cells_grow_apart(self):
+        growth = floorplan_db.Growth(1.2, 25.0)
+        areas = unit_plan.grown_areas({"u_regs": (10000.0, 100), "u_nco": (5000.0, 0)}, growth)
+        self.assertAlmostEqual(areas["u_regs"], 10000.0 * 1.2 + 100 * 25.0)
+        self.assertAlmostEqual(areas["u_nco"], 6000.0)
+
+    def test_placed_level_held_to_its_routed_band(self):
+        growth = {"FLOORPLAN_UTILIZATION": 0.54, "FLOORPLAN_FLOP_AREA_AFTER_PLACEMENT": 13.0,
+                  "FLOORPLAN_PLACED_GROWTH": 1.01}
+        # 49.5% placed with 2,000 flip-flops routes at 49.5% x 1.01 + 26,000 / 680,000 = 53.8%
+        passed, message = check_floorplan.utilization_verdict(336600.0, 680000.0, 2000, False, growth)
+        self.assertTrue(passed, message)
+        self.assertIn("53.8% when routed", message)
+        # The same cells in release 1.0's larger partition would route at 52.0%
+        passed, message = check_floorplan.utilization_verdict(336600.0, 701298.0, 2000, False, growth)
+        self.assertFalse(passed, message)
+        passed, message = check_floorplan.utilization_verdict(390000.0, 680000.0, 2000, True, growth)
+        self.assertFalse(passed, message)
+        self.assertIn("57.4% routed", message)
+
+
+class PortTest(unittest.TestCase):
+    def setUp(self):
+        self.case = load_case()
+        self.geometry = unit_plan.Geometry.from_partitions(self.case["core"], self.case["partitions"],
+                                                           self.case["site_width"])
+        self.srams = [tuple(box) for box in self.case["srams"]]
+
+    def test_ports_opposite_the_hub(self):
+        # The north partitions' ports start 13.86 um above their inner edge at 1,205.82 um
+        hub = [1205.82 + 13.86 + step for step in range(0, 320, 10)]
+        self.assertEqual(unit_plan.ports_opposite_srams(self.geometry, self.srams, self.case["sram_halo"], hub), [])
+
+    def test_ports_opposite_the_srams(self):
+        # 100 um more span reaches the north R90 pair's halo at 1,552.9 um
+        ports = [1205.82 + 13.86 + step for step in range(0, 420, 10)]
+        opposite = unit_plan.ports_opposite_srams(self.geometry, self.srams, self.case["sram_halo"], ports)
+        self.assertEqual(len(opposite), sum(1 for port in ports if port >= 1552.9))
+        self.assertGreater(len(opposite), 0)
+
+    def test_port_span(self):
+        heights = [13.86 + step for step in range(0, 312, 4)]
+        self.assertEqual(check_floorplan.port_span_faults(heights, 1118.88, 333.78, 470.0), [])
+        faults = check_floorplan.port_span_faults(heights, 1118.88, 333.78, 800.0)
+        self.assertEqual(len(faults), 1)
+        self.assertIn("under the 800.00 um", faults[0])
+        faults = check_floorplan.port_span_faults(heights + [400.0], 1118.88, 333.78, 470.0)
+        self.assertIn("1 ports above the end of their span", faults[0])
+
 
 if __name__ == "__main__":
     unittest.main()
