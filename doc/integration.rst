@@ -11,6 +11,11 @@ design in the specification (Csardas-SFD specification). The notes below add wha
 the chip team needs to place, time, power and test it, with pin positions and
 figures taken from the layout.
 
+These notes, their pin table and their figures describe release 1.0, the layout
+signed off in runs ``signoff-2`` to ``signoff-4``. Release 1.1 has a smaller outline
+and a window read over AXI4-Lite that can wait while ``fetch`` drains a pair, and its
+notes and pin table are written again from its final layout when it is signed off.
+
 Pins
 ----
 

@@ -43,6 +43,20 @@ signoff-4           both        make signoff     +0.220    0       +0.019       
                                 on a second                                                          SIGNOFF PASS,
                                 machine,                                                             54.7% routed
                                 7 h 07 min
+area-study-1        both        synthesis        --        --      --              --        --      12,785 and 45,156
+                                (release 1.1)                                                        logic cells
+top-grt-1           sfd_top     global route     +0.352    --      -0.578 (tree)   0 (was    --      release 1.0 top,
+                                (release 1.0)                                      8 and 9)          placed views
+chan-place-2        sfd_chan    clock tree       --        --      --              --        --      growth by class,
+                                (release 1.1)                                                        old outline
+chan-place-3        sfd_chan    clock tree       --        --      --              --        --      1,134 x 1,066 um,
+                                (release 1.1)                                                        53.8% estimated
+top-place-2         sfd_top     clock tree       --        --      --              --        --      growth by class,
+                                (release 1.1)                                                        56,161 cells
+top-place-3         sfd_top     clock tree       --        --      --              --        --      3,396 x 2,264 um,
+                                (release 1.1)                                                        53.8% estimated
+chan-route-4        sfd_chan    ECO stage        --        --      --              0         --      FLW-0932 with an
+                                (failed)                                                             ECO antenna margin
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -62,7 +76,10 @@ top's full sign-off of its ECO variant, and its overflow column the tracks that 
 top's global route and repairs left to the detailed router; signoff-3 the same figures,
 from one ``make signoff`` in a clean checkout, whose layouts equal signoff-2's, and
 signoff-4 the same again, from a clean checkout of a later commit with the same flow on a
-second machine. The sign-off command's
+second machine. Runs from area-study-1 on are the work of release 1.1 (top-grt-1 on the release 1.0 top): top-grt-1 reports the
+flow's figures at global route after the repairs, and its overflow column the tracks over
+on any layer after the repairs' incremental routes; the placement runs report growth and
+outlines, whose timing is judged later. The sign-off command's
 main figures of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,

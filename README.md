@@ -16,7 +16,15 @@ four FFT SRAMs in the spine, after its ECO stage (runs `signoff-2` and `signoff-
 
 ## Status
 
-Both levels are signed off by one `make signoff` from a clean checkout (run
+Release 1.0 is signed off, and release 1.1, which main now builds, is not. Release 1.1
+recovers area by microarchitecture and synthesis (see Release below): its RTL, synthesis
+recipe and outlines have landed, its unit benches and the sign-off command's function
+checks pass at both levels, and its layouts have been placed but not yet routed through
+sign-off. Release 1.0 is rebuilt by checking out commit `9741440` and running
+`make signoff`. The rest of this section and the targets table give release 1.0's
+figures.
+
+Both levels of release 1.0 are signed off by one `make signoff` from a clean checkout (run
 `signoff-3`, commit `df59123`, 5 h 13 min from 09:31 to 14:45 UTC on 2026-12-27, with
 no stop). Its layouts equal those of run `signoff-2` and Release 1.0: the top's final
 DEF is byte for byte the same, and the GDS files differ only in their time stamps.
@@ -63,7 +71,7 @@ the sign-off command's main figures of each level's last recorded run are in
 | SRAM hold with early macro clocks (finding R9) | met at both levels in every mode and corner | signoff-2, signoff-3 |
 | Slew, load and fanout within Liberty's limits | every pin within its limits at both levels, every mode and corner (6 load misses at the top in `signoff-1`) | signoff-2, signoff-3 |
 | One profile per 3,000 cycles | 2,236 cycles | bench `+test=workload` |
-| One 64-pair sweep per 197,000 cycles | 196,666 cycles | bench `+test=workload` |
+| One 64-pair sweep per 197,000 cycles | 196,666 cycles (196,725 in release 1.1) | bench `+test=workload` |
 | Utilization 54% in partitions and top region | partition 55.1% routed (`signoff-1`), top region 54.7% routed, both inside the derived band of 53.5 to 57.6% | signoff-2, signoff-3 |
 | Plain channels at most 40 um | widest 15.4 um | signoff-1 |
 | Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087% (`signoff-1`); top: BIST of all 20 SRAMs 525.6 mW, 0.624% (VDD) and 0.761% (VSS); full-rate sweep 521.3 mW, 0.639% and 0.772% | signoff-2, signoff-3 |
@@ -101,6 +109,48 @@ view of this release shows), the global-route overflow of 75 tracks that the det
 router clears, and the strict antenna probe's one net at 200.2 against 200 (finding
 P6), as noted in the review table and the run records.
 
+### Release 1.1, in progress
+
+Release 1.1 keeps every port, register, TAP function and target of release 1.0, and the
+release 1.0 testbench and its top-level cases are locked. It takes the area out that
+the first synthesis left in (run `area-study-1`):
+
+- The partition's normalizer makes its eight products a dwell iteratively, one 44-bit
+  add a cycle over the dump registers in place, 72 steps a word. The partition port's
+  `norm_valid` window is now 5 to f - 69 cycles after `dwell_end`, with pulses at least
+  74 apart, and a sweep at the shortest dwell takes 196,725 cycles (specification,
+  Partition memory).
+- The IFFT's Booth trees cover only the live bits of each partial-product row, with L = 7
+  and the 46-bit carry-save products kept.
+- The window table has one read port, which `fetch` claims while it drains a pair; a
+  window read over AXI4-Lite waits for it (interface, Where requests meet).
+- Brent-Kung adders and Booth multipliers at both levels, in place of the flow's
+  Kogge-Stone adders.
+- Outlines derived again with growth by class, the partition's ports held opposite the
+  top's hub, and R0 FFT pairs (specification, Cell growth and the utilization band;
+  Spine, arms and outline).
+- The repairs after the top's global route now reroute where they overflow (run
+  `top-grt-1`), and the view stage's tables take each path's own arrival (finding P23).
+
+| Figure | Release 1.0 | Release 1.1 so far | Run |
+| --- | --- | --- | --- |
+| Logic cells, partition (target 16,000) | 21,866 | 12,785 | area-study-1 |
+| Logic cells, top's own (target 50,000) | 61,442 | 45,156 | area-study-1 |
+| Flip-flops, partition and top | 2,078 and 6,916 | 1,761 and 6,862 | area-study-1 |
+| Synthesized cell area, partition | 298,941 um2 | 200,424 um2 | area-study-1 |
+| Partition outline | 1,225.44 x 1,130.22 um (1.385 mm2) | 1,134.24 x 1,065.96 um (1.209 mm2) | chan-place-3 |
+| Die | 3,561.12 x 2,373.84 um (8.45 mm2) | 3,396.48 x 2,264.22 um (7.69 mm2) with the top's cells of release 1.0; smaller with those of 1.1, not yet run | top-place-3 |
+| Sweep at the shortest dwell (limit 197,000) | 196,666 cycles | 196,725 cycles | bench `+test=workload` |
+| Profile (limit 3,000) | 2,236 cycles | 2,236 cycles | bench `+test=workload` |
+| Setup, hold, power, drop, scan wiring, routed utilization | see the targets table | not yet measured | -- |
+| `make signoff` wall time | 5 h 13 min (`signoff-3`), 7 h 07 min on a second machine (`signoff-4`) | not yet run | -- |
+
+Open in release 1.1: the routed layouts of both levels and their sign-off, the top's
+outline with its release 1.1 cells, the scan wiring share at the first placement of
+that top (review finding A5), the antenna margin in the ECO stage, which left a net open
+in the partition (run `chan-route-4`) and stays at global route only (finding P6), and
+a `make signoff` within 4 h 30 min on the machine of `signoff-3`.
+
 ## Verification
 
 The top testbench (`tb/sfd_top_tb.sv`) was written from the specification and checks
@@ -130,6 +180,15 @@ MBIST_STAT shows an engine's `done` no sooner than 34 and no later than 40 cycle
 after its last access; with
 those checks the partition's mutants are caught 30 of 30 (`signoff run --only
 mutants` after run `chan-route-3`).
+
+On the RTL of release 1.1, `signoff run --only design,bench,coverage,mutants` passes at
+both levels (runs on commit `11d4ba5`). The top's two survivors are the release 1.0 ones
+in `sfd_chan` and `ifft_control` named above. The partition's two are
+`u_normalizer.low[9]` stuck at 0, which reaches a result only for a reference dump below
+2^10, which the top bench never drives, and `A_REN` of an SRAM held high, which no port
+shows. The partition's unit benches catch both: `normalizer_tb` and `sfd_chan_tb` sweep
+small sums down to the lowest exponents, and `sfd_sram_tb` checks that every macro
+access is a read or a write, never both.
 
 ## Project checks
 
