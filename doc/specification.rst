@@ -663,7 +663,9 @@ the count by half, and freeze each level's outline as a goal on its die area, at
 1,385,100 um2 for ``sfd_chan`` (1,225.44 x 1,130.22 um) and 8,453,600 um2 for
 ``sfd_top`` (3,561.12 x 2,373.84 um). The partition reached that size only after a change to the
 ``normalizer``: with four real 40 x 18 multipliers it took about 45,500 cells, and a
-single time-shared multiplier (see Partition memory) brought it to 22,000.
+single time-shared multiplier brought it to 22,000. Release 1.1 makes the products
+iteratively (see Partition memory), and the partition synthesizes to 12,785 logic
+cells.
 
 In the partition the generator counts 280,428 um2 of cells without the 1,624
 buffers that synthesis inserted. Grown by 1.35 at 54%, they need 701,070 um2 of free
