@@ -70,8 +70,8 @@ Unit                     Cells       Flops   What the function needs
 ``nco``                  2,098       96      Phase accumulator, quarter-wave sine table
 ``seq``                  2,057       173     Step and dwell counters, tuning word, bank swap
 ``mbist_ctl``            1,765       267     Four engines, launch and status between clocks
-Other units              about 1,700 436     ``axis_out``, ``tap``, ``fe_io``, ``hub``,
-                                             ``clk_rst``
+Other units              1,673       642     ``axis_out``, ``tap``, ``fe_io``, ``hub``,
+                         (1,596)             ``clk_rst``
 Top's own                65,648      6,916
                          (61,442)
 =======================  ==========  ======  ====================================================
