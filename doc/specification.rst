@@ -612,9 +612,9 @@ does this for both SRAM arrangements, and then counts in each the partition port
 that stand level with an FFT SRAM or its halo. Of the arrangements that leave every
 port opposite the hub, it builds the one with the lower outline, and the R90 pairs
 on a tie, since their supply pins cross the TopMetal1 straps and their pin access
-was shown in the partition. The partitions of release 1.1 are 1,073.52 um tall, so
-R90 pairs would leave about 90 of the 880 partition ports opposite their macros
-(finding A3), and the top is built with R0 pairs. The regions are a plan and not
+was shown in the partition. The partitions of release 1.1 are 1,065.96 um tall, so
+R90 pairs would leave 110 of the 880 partition ports opposite their macros (finding
+A3), and the top is built with R0 pairs. The regions are a plan and not
 fences. The floorplan check reports each unit's placed cells against its region.
 
 R0 pairs have their Metal4 supply pins parallel to the TopMetal1 straps, so the
@@ -683,111 +683,74 @@ stay.
 
 Release 1.1 removes logic at both levels while keeping nearly every flip-flop, and
 its outlines are derived again with the growth by class of Cell growth and the
-utilization band. The partition synthesizes to 12,796 cells without
-1,136 synthesis buffers, 187,117 um2 with 1,761 flip-flops, which grow to 282,357 um2
-and need 522,883 um2 of free area at 54%. Its aspect is the main choice left. For a
-given area, a taller partition widens the spine beyond what the top's units need,
-and a lower one narrows it until the generator makes the arms taller to fit them.
-We solved the top's unit plan for several aspects, with the top's own cells of
-release 1.0 under the current recipe (56,161 cells), and with those of the FFT, the
-register file and ``fetch`` 18%, 15% and 15% smaller, which is about 50,000 cells,
-the target of release 1.1.
+utilization band. The partition synthesizes to 12,796 cells without 1,136 synthesis
+buffers, 187,117 um2 with 1,761 flip-flops, which grow to 282,357 um2 and need
+522,883 um2 of free area at 54%. The top's own cells are 45,186 without 3,322
+synthesis buffers, 689,022 um2 with 6,862 flip-flops, which grow to 969,500 um2.
 
-=====  ======================  ===========================  ===========================
-Ratio  Partition W x H (um)    Die, 56,161 cells            Die, about 50,000 cells
-=====  ======================  ===========================  ===========================
-0.5    1,107.36 x 1,088.64     7.716 mm2, arms 64.26 um     7.716 mm2, top region 47.1%
-0.6    1,126.08 x 1,073.52     7.690 mm2, arms 90.72 um     7.511 mm2, arms 64.26 um
-0.65   1,134.24 x 1,065.96     7.690 mm2, arms 105.84 um    7.487 mm2, arms 75.60 um
-0.7    1,141.92 x 1,058.40     7.690 mm2, arms 120.96 um    7.461 mm2, arms 86.94 um
-0.8    1,155.36 x 1,043.28     7.768 mm2, arms 162.54 um    7.461 mm2, arms 117.18 um
-=====  ======================  ===========================  ===========================
+The partition's aspect is the main choice left. For a given area, a taller partition
+widens the spine beyond what the top's units need, and a lower one narrows it until
+the generator makes the arms taller to fit them. We solved the top's unit plan for
+several aspects, each with R0 pairs. The last column is the arm height below which
+the supply taps can link every strap at that partition height.
 
-The supply taps can link arms lower than 103.80, 88.92, 96.48, 104.04 and 89.16 um
-at these five heights. With the current top's cells only 0.5 stays below that, at a
-die 0.25 mm2 larger than needed for the target top. For the target, 0.65 leaves
-20.88 um of margin below the taps' limit at 0.026 mm2 above the least die, which 0.7
-gives with 17.10 um of margin, so we take 0.65. The partition's core is then
-1,124.64 x 1,058.40 um and its outline 1,134.24 x 1,065.96 um, 1.209 mm2 against
-1.385 mm2 in release 1.0, and the floorplan check puts its placed layout at 53.9% of
-the free area once the growth still to come is added (run ``chan-place-3``). It is frozen with the partition's RTL
+=====  ======================  =========  ======  ==========  ======================
+Ratio  Partition W x H (um)    Die (mm2)  Arms    Taps limit  Top region with growth
+=====  ======================  =========  ======  ==========  ======================
+0.5    1,107.36 x 1,088.64     7.716      64.26   103.80      46.3%
+0.6    1,126.08 x 1,073.52     7.511      64.26   88.92       51.6%
+0.65   1,134.24 x 1,065.96     7.436      68.04   96.48       53.8%
+0.7    1,141.92 x 1,058.40     7.436      83.16   104.04      53.7%
+0.75   1,149.12 x 1,050.84     7.436      98.28   81.60       53.6%
+0.8    1,155.36 x 1,043.28     7.436      113.40  89.16       53.4%
+=====  ======================  =========  ======  ==========  ======================
+
+At 0.6 and below the spine is wider than the units need, and the top region falls
+under the floorplan check's band. From 0.65 to 0.8 the die is the same, and the arms
+grow, so that only 0.65 and 0.7 leave them below the taps' limit. We take 0.65, which
+leaves the larger margin (28.44 um). The partition's core is then 1,124.64 x
+1,058.40 um and its outline 1,134.24 x 1,065.96 um, 1.209 mm2 against 1.385 mm2 in
+release 1.0, with 53.6% of the free area taken with growth. It is frozen with the partition's RTL
 (``FLOORPLAN_CORE_SIZE``). Under R0 pairs the ports need only 804 um of height, so
 their bound does not bind. Under R90 pairs it would: the partition would have to be
 1,073.76 x 1,122.66 um, which makes the spine 1,326.96 um wide, leaves the top region
-at 43% with growth (39% at the target) and makes the die 8.19 mm2.
+at 38% with growth and makes the die 8.19 mm2.
 
-With the top's cells of release 1.0 under the current recipe, the generator gives a
-die of 3,396.48 x 2,264.22 um (7.690 mm2), a spine of 1,114.32 um and arms of
-90.72 um, with R0 pairs. R90 pairs would need one row more and leave 90 of the 880
-partition ports opposite their macros. The top region has 2,056,303 um2 free, 53.8%
-with growth. Those arms are 1.8 um taller than the supply taps can link, so this
-outline serves placement only, and the top of 50,000 cells is expected to give about
-3,357 x 2,238 um (7.51 mm2) with 64 um arms.
+The top generator then gives a die of 3,339.84 x 2,226.42 um (7.436 mm2), a spine of
+1,041.36 um and arms of 68.04 um, with R0 pairs. R90 pairs would need one row more
+and leave 110 of the 880 partition ports opposite their macros. The top region has
+1,801,866 um2 free, 53.8% with growth.
 
-Against release 1.0's 8.45 mm2 (3,561.12 x 2,373.84 um) the die is 9.0% smaller,
-and it will be about 11% smaller at the target. Area alone limits it, since every
-region is within half a point of 54% with growth and the half point is the rounding
-of each outline to rows and sites. The 20 SRAMs with their halos take 3.40 mm2 of it,
-44%. The geometry that does bind is the partition's height, which must keep the
-ports opposite the hub. R0 pairs reach only 476.46 um from the die edge where R90
-pairs reach 798.26 um, so with R0 pairs the partition can take the aspect that the
-top needs.
+Against release 1.0's 8.45 mm2 (3,561.12 x 2,373.84 um) the die is 12.0% smaller.
+Area alone limits it, since every region is within half a point of 54% with growth
+and the half point is the rounding of each outline to rows and sites. The 20 SRAMs
+with their halos take 3.40 mm2 of it, 46%. The geometry that does bind is the
+partition's height, which must keep the ports opposite the hub. R0 pairs reach only
+476.46 um from the die edge where R90 pairs reach 798.26 um, so with R0 pairs the
+partition can take the aspect that the top needs.
 
-Sizes from the first synthesis
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The table gives the figures of the first synthesis and placement. Each names its run
-in ``runs/``.
-
-===================================  ====================================  ================
-Quantity                             Measured                              Run
-===================================  ====================================  ================
-Partition cells                      22,046 (2,081 flip-flops), about      ``chan-place-1``
-                                     299,500 um2
-Top's own cells                      61,502 (6,917 flip-flops), about      ``top-place-1``
-                                     887,000 um2
-Partition outline W x H              1,225.44 x 1,130.22 um                ``chan-place-1``
-Partition core                       1,215.84 x 1,122.66 um                ``chan-place-1``
-Partition free area                  701,298 um2                           ``chan-place-1``
-Partition utilization                40.0% as synthesized, 54.0% with      ``chan-place-1``
-                                     growth
-Die                                  3,561.12 x 2,373.84 um                ``top-route-5``
-Spine width                          1,080.24 um                           ``top-route-5``
-Arms                                 82.68 um                              ``top-route-5``
-Plain channel width at the die edge  11.34 to 15.36 um                     ``top-place-1``
-Top region free area                 2,098,835 um2                         ``top-route-5``
-Top region utilization               53.6% with growth, 50.0% as placed    ``top-route-5``
-SRAM orientation in the partitions   R90 and MXR90, two pin-facing pairs   ``chan-place-1``,
-                                     on the north edge                     trial run
-FFT SRAM arrangement in the spine    R90 and MXR90 pairs at the north      ``top-route-5``
-                                     and south ends, the same outline as
-                                     R0 and MX pairs
-===================================  ====================================  ================
-
-The sizes of release 1.1 come from its first placements. The top's own cells are
-still those of release 1.0 under the current recipe, so its figures will move with
-its new RTL.
+The sizes of release 1.1 come from its first placements.
 
 ===================================  ====================================  ================
 Quantity (release 1.1)               Measured                              Run
 ===================================  ====================================  ================
 Partition cells                      12,796 (1,761 flip-flops), 187,117    ``chan-place-2``
                                      um2
-Top's own cells                      56,161 (6,916 flip-flops), 794,606    ``top-place-2``
+Top's own cells                      45,186 (6,862 flip-flops), 689,022    ``top-place-2``
                                      um2
 Partition outline W x H              1,134.24 x 1,065.96 um                ``chan-place-3``
 Partition core                       1,124.64 x 1,058.40 um                ``chan-place-3``
 Partition free area                  526,642 um2                           ``chan-place-3``
 Partition utilization                35.5% as synthesized, 53.6% with      ``chan-place-3``
                                      growth, 48.4% as placed
-Die                                  3,396.48 x 2,264.22 um                ``top-place-3``
-Spine width                          1,114.32 um                           ``top-place-3``
-Arms                                 90.72 um                              ``top-place-3``
+Die                                  3,339.84 x 2,226.42 um                ``top-place-3``
+Spine width                          1,041.36 um                           ``top-place-3``
+Arms                                 68.04 um                              ``top-place-3``
 Plain channel width at the die edge  11.34 to 15.36 um                     ``top-place-3``
-Top region free area                 2,056,303 um2                         ``top-place-3``
-Top region utilization               53.8% with growth, 48.7% as placed    ``top-place-3``
+Top region free area                 1,801,866 um2                         ``top-place-3``
+Top region utilization               53.8% with growth, 48.4% as placed    ``top-place-3``
 FFT SRAM arrangement in the spine    R0 and MX pairs at the north and      ``top-place-3``
-                                     south ends (R90 pairs: 90 partition
+                                     south ends (R90 pairs: 110 partition
                                      ports opposite them)
 ===================================  ====================================  ================
 
@@ -844,9 +807,8 @@ The settings come from the first placement of release 1.1 at each level and from
 its clock tree step, measured again with ``scripts/utilization_growth.py``. The
 partition is run ``chan-place-2`` (12,796 cells without 1,136 synthesis buffers,
 187,117 um2 with 1,761 flip-flops). The top is run ``top-place-2``, in the outline
-of R0 pairs that the partition of release 1.1 gives, with the top's own cells of
-release 1.0 under the current synthesis recipe (56,161 cells, 794,606 um2 with
-6,916 flip-flops). What comes after the clock tree step (repairs at global route,
+with R0 pairs that the partition of release 1.1 gives (45,186 cells, 689,022 um2 with
+6,862 flip-flops). What comes after the clock tree step (repairs at global route,
 antenna diodes and the ECO stage) cannot be measured before routing. It is taken
 from release 1.0 as a share of the base, from the clock tree to the ECO stage in the
 first table: 0.6% in the partition and 2.5% at the top.
@@ -854,31 +816,32 @@ first table: 0.6% in the partition and 2.5% at the top.
 ==============================================  ================  ================
 Class                                           Partition         Top
 ==============================================  ================  ================
-Scan flip-flops in place of plain ones          14.51 um2 each    14.09 um2 each
-Clock tree, at the clock tree step              14.38 um2 each    10.45 um2 each
-Tie cells                                       8.1%              5.3%
-Repair, port and SRAM input buffers, stitch     14.1%             8.7%
-Hold buffers and repairs at the clock tree      0.9%              1.4%
+Scan flip-flops in place of plain ones          14.51 um2 each    14.07 um2 each
+Clock tree, at the clock tree step              14.38 um2 each    10.00 um2 each
+Tie cells                                       8.1%              4.3%
+Repair, port and SRAM input buffers, stitch     14.1%             8.4%
+Hold buffers and repairs at the clock tree      0.9%              1.6%
 After the clock tree (release 1.0)              0.6%              2.5%
-``FLOORPLAN_FLOP_AREA``                         28.9 um2          24.5 um2
-``FLOORPLAN_CELL_GROWTH``                       1.237             1.179
+``FLOORPLAN_FLOP_AREA``                         28.9 um2          24.1 um2
+``FLOORPLAN_CELL_GROWTH``                       1.237             1.167
 ==============================================  ================  ================
 
 The clock tree is taken from the clock tree step of release 1.1 and not from the
 release 1.0 table, because that table comes from ``top-route-5``, which was built
 before the top's own clock tree script. The top's tree there was 14.8 um2 for each
-of its 6,916 flip-flops, against 10.45 um2 now. The signed-off top of release 1.0
+of its 6,916 flip-flops, against 10.00 um2 now. The signed-off top of release 1.0
 (run ``signoff-2``), with the same synthesis in the same outline, routed at 54.7%
-instead of 56.7%, and the smaller tree accounts for 1.4 of those 2 points. The
+instead of 56.7%, and the smaller tree accounts for 1.6 of those 2 points. The
 partition's tree is the flow's own in both releases, 12.9 um2 a flip-flop in release
 1.0. With the release 1.0 figures alone the settings would be 27.4 um2 and 1.234 in
-the partition and 28.9 um2 and 1.179 at the top.
+the partition and 28.9 um2 and 1.165 at the top.
 
-For example, the top's 794,606 um2 and 6,916 flip-flops grow to 794,606 x 1.179 +
-6,916 x 24.5 = 1,106,300 um2, a factor of 1.392. The same flip-flops over the
-700,000 um2 or so of a top of 50,000 cells make that 1.421. The partition's
-187,117 um2 and 1,761 flip-flops grow to 282,400 um2, a factor of 1.509, where 1.35
-would have planned 252,600 um2 and routed the partition near 60%.
+For example, the top's 689,022 um2 and 6,862 flip-flops grow to 689,022 x 1.167 +
+6,862 x 24.1 = 969,500 um2, a factor of 1.407, where the top's cells of release 1.0
+under the same recipe grow by 1.377, since the logic shrank and the flip-flops did
+not. The partition's 187,117 um2 and 1,761 flip-flops grow to 282,400 um2, a factor
+of 1.509, where 1.35 would have planned 252,600 um2 and routed the partition near
+60%.
 
 The floorplan check accepts a routed layout from 53.0% to 55.0%, a point either
 side of the target. The figures that the settings take from one placement move
@@ -893,16 +856,15 @@ than the settings say, and they must be derived again before the outline is reus
 
 A placed database still lacks the clock tree, the hold buffers and what comes after.
 The check adds them by class: ``FLOORPLAN_FLOP_AREA_AFTER_PLACEMENT`` for every
-placed flip-flop (the tree, 14.4 um2 in the partition and 10.5 um2 at the top), and
-``FLOORPLAN_PLACED_GROWTH`` on the placed cell area for the rest (1.011 and 1.031,
-which are the 1.5% and 3.9% of the base that come after placement, over the placed
+placed flip-flop (the tree, 14.4 um2 in the partition and 10.0 um2 at the top), and
+``FLOORPLAN_PLACED_GROWTH`` on the placed cell area for the rest (1.011 and 1.032,
+which are the 1.5% and 4.1% of the base that come after placement, over the placed
 area). It then holds the estimate to the routed band. The partition of
 ``chan-place-3`` is placed at 48.4% and estimated at 53.8%, and its clock tree step
 gave 53.0%, which the 0.6% still to come makes 53.2%. The top of ``top-place-2`` is
-placed at 48.2% and estimated at 53.0%, and its clock tree step gave 52.2%, or 53.2%
-with what is still to come. In its own outline (``top-place-3``) the top is placed at
-48.7% and estimated at 53.8%, and its clock tree step gave 52.8%, or 53.7% with what
-is still to come. The check is run on the legalized placement and on the routed
-layout. A database with clock tree cells but no signal routing is not one of its
-inputs, and the check fails on it.
+placed at 47.8% and estimated at 53.2%, and its clock tree step gave 52.1%, or 53.0%
+with what is still to come. In the outline that its own settings give
+(``top-place-3``) the top is placed at 48.4% and estimated at 53.8%. The check is
+run on the legalized placement and on the routed layout. A database with clock tree
+cells but no signal routing is not one of its inputs, and the check fails on it.
 

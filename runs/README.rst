@@ -52,8 +52,8 @@ chan-place-2        sfd_chan    clock tree       --        --      --           
 chan-place-3        sfd_chan    clock tree       --        --      --              --        --      1,134 x 1,066 um,
                                 (release 1.1)                                                        53.8% estimated
 top-place-2         sfd_top     clock tree       --        --      --              --        --      growth by class,
-                                (release 1.1)                                                        56,161 cells
-top-place-3         sfd_top     clock tree       --        --      --              --        --      3,396 x 2,264 um,
+                                (release 1.1)                                                        45,186 cells
+top-place-3         sfd_top     placement        --        --      --              --        --      3,340 x 2,226 um,
                                 (release 1.1)                                                        53.8% estimated
 chan-route-4        sfd_chan    ECO stage        --        --      --              0         --      FLW-0932 with an
                                 (failed)                                                             ECO antenna margin

@@ -18,7 +18,7 @@ Clock tree at the clock tree step   14.38 um2 a flip-flop       13.22 um2
 Placed / estimated routed           --                          48.4% / 53.8%
 ==================================  ==========================  ==========================
 
-The floorplan check of ``chan-place-3``::
+The floorplan check on a later placement of the same netlist in the same outline, as CI runs it::
 
     ok   utilization: 255671 um2 of cells in 526446 um2 of region, 48.6% placed; with the clock
          tree of 1760 flip-flops (25344 um2) and a growth of 1.011 for the rest, 283827 um2 or

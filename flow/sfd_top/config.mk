@@ -25,12 +25,12 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export FLOORPLAN_DEF = $(WORK_HOME)/floorplan/sfd_top.def
 export FLOORPLAN_PARTITION_MASTER = sfd_chan
 export FLOORPLAN_UTILIZATION = 0.54
-# Growth by class, as in the partition: 14.1 um2 of scan flop and 10.5 um2 of clock tree a
-# flip-flop, and 17.9% on the synthesized area (specification, Cell growth and the utilization band)
-export FLOORPLAN_FLOP_AREA = 24.5
-export FLOORPLAN_CELL_GROWTH = 1.179
-export FLOORPLAN_FLOP_AREA_AFTER_PLACEMENT = 10.5
-export FLOORPLAN_PLACED_GROWTH = 1.031
+# Growth by class, as in the partition: 14.1 um2 of scan flop and 10.0 um2 of clock tree a
+# flip-flop, and 16.7% on the synthesized area (specification, Cell growth and the utilization band)
+export FLOORPLAN_FLOP_AREA = 24.1
+export FLOORPLAN_CELL_GROWTH = 1.167
+export FLOORPLAN_FLOP_AREA_AFTER_PLACEMENT = 10.0
+export FLOORPLAN_PLACED_GROWTH = 1.032
 # The generator builds the FFT SRAMs as R90 or as R0 pairs, whichever gives the lower outline with
 # every partition port facing the hub
 export FLOORPLAN_SRAM_HALO = 10

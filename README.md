@@ -72,7 +72,7 @@ the sign-off command's main figures of each level's last recorded run are in
 | Slew, load and fanout within Liberty's limits | every pin within its limits at both levels, every mode and corner (6 load misses at the top in `signoff-1`) | signoff-2, signoff-3 |
 | One profile per 3,000 cycles | 2,236 cycles | bench `+test=workload` |
 | One 64-pair sweep per 197,000 cycles | 196,666 cycles (196,725 in release 1.1) | bench `+test=workload` |
-| Utilization 54% in partitions and top region | partition 55.1% routed (`signoff-1`), top region 54.7% routed, both inside the derived band of 53.5 to 57.6% | signoff-2, signoff-3 |
+| Utilization 54% in partitions and top region | partition 55.1% routed (`signoff-1`), top region 54.7% routed, both inside release 1.0's derived band of 53.5 to 57.6% | signoff-2, signoff-3 |
 | Plain channels at most 40 um | widest 15.4 um | signoff-1 |
 | Static IR drop within 2% per rail at 1.25 x the heavier workload (0.6% in a partition, 1.0% at the top, at the workload's power) | partition: BIST of all 20 SRAMs 99.0 mW, 0.087% (`signoff-1`); top: BIST of all 20 SRAMs 525.6 mW, 0.624% (VDD) and 0.761% (VSS); full-rate sweep 521.3 mW, 0.639% and 0.772% | signoff-2, signoff-3 |
 | 20 scan chains within 5% of the longest | partition 4 chains of 519 and 520 flops; top 20 chains of 750 and 751, balance 99.9%, routed | signoff-2, signoff-3 |
@@ -139,17 +139,20 @@ the first synthesis left in (run `area-study-1`):
 | Flip-flops, partition and top | 2,078 and 6,916 | 1,761 and 6,862 | area-study-1 |
 | Synthesized cell area, partition | 298,941 um2 | 200,424 um2 | area-study-1 |
 | Partition outline | 1,225.44 x 1,130.22 um (1.385 mm2) | 1,134.24 x 1,065.96 um (1.209 mm2) | chan-place-3 |
-| Die | 3,561.12 x 2,373.84 um (8.45 mm2) | 3,396.48 x 2,264.22 um (7.69 mm2) with the top's cells of release 1.0; smaller with those of 1.1, not yet run | top-place-3 |
+| Die | 3,561.12 x 2,373.84 um (8.45 mm2) | 3,339.84 x 2,226.42 um (7.436 mm2), R0 FFT pairs | top-place-3 |
+| Scan wiring share (under 5%) | 4.50% placed, 4.60% routed | 5.37% placed | top-place-3 |
 | Sweep at the shortest dwell (limit 197,000) | 196,666 cycles | 196,725 cycles | bench `+test=workload` |
 | Profile (limit 3,000) | 2,236 cycles | 2,236 cycles | bench `+test=workload` |
 | Setup, hold, power, drop, scan wiring, routed utilization | see the targets table | not yet measured | -- |
 | `make signoff` wall time | 5 h 13 min (`signoff-3`), 7 h 07 min on a second machine (`signoff-4`) | not yet run | -- |
 
-Open in release 1.1: the routed layouts of both levels and their sign-off, the top's
-outline with its release 1.1 cells, the scan wiring share at the first placement of
-that top (review finding A5), the antenna margin in the ECO stage, which left a net open
-in the partition (run `chan-route-4`) and stays at global route only (finding P6), and
-a `make signoff` within 4 h 30 min on the machine of `signoff-3`.
+Open in release 1.1: the scan wiring share, 5.37% at the top's first placement and over
+the 5% target (review finding A5; a wider chain order gave 5.02%), the power grid over
+the R0 FFT SRAMs, which reaches them with 43 and 21 via stacks a macro against 340 on
+R90 pairs, the routed layouts of both levels and their sign-off, the antenna margin in
+the ECO stage, which left a net open in the partition (run `chan-route-4`) and stays at
+global route only (finding P6), and a `make signoff` within 4 h 30 min on the machine
+of `signoff-3`.
 
 ## Verification
 
