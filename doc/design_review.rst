@@ -716,11 +716,18 @@ run that covers the fix.
        stalled near 9,800 violations, where the base route of the same
        placement had ended with none.
      - high
-     - Open. The ECO's detailed route now takes the whole top again on
-       DRT-1231, which does not cure it. No guide is marked congested before
-       that route (0 of 473,416). Not yet followed: where the ECO's diodes and
-       buffers stand, and the violations' types and places.
-     - Run ``signoff-5``
+     - Open. Two causes found and fixed in ``eco.tcl``: the routed top, read
+       again, breaks the clock tree's non-default rules at its own tree cells'
+       pins (1,857 spacing violations on a database whose route ended with
+       none), so the stage takes those rules off before its route; and 58
+       cells resized in place kept their old wires, so a net's pins are now
+       compared with their masters. With both, the whole-top reroute stalled
+       at about 7,400 violations instead of 9,800, mostly shorts on Metal2 and
+       Metal3 in the standard-cell area, and DRT-1231 still stops the
+       incremental route. No guide is marked congested before that route (0
+       of 473,416). Not yet run: a top routed after the fixed antenna repair
+       of P26, whose ECO has fewer diodes to place.
+     - Runs ``signoff-5``, ``top-eco-1``
 
 Review of the area recovery (release 1.1)
 -----------------------------------------

@@ -66,6 +66,10 @@ chan-route-5        sfd_chan    ECO, sign-off    -0.005    --      +0.038       
 signoff-5           both        make signoff     +0.052    0       +0.031          15 first  0       sfd_chan SIGNOFF
                                 resumed; top     (chan)            (chan)          route, 0  (chan)  PASS and --release;
                                 ECO stopped                                        repairs           top open at ECO
+top-eco-1           sfd_top     ECO route        +0.216    --      --              --        7,407   tree rules off,
+                                (stopped)        (flow)                                      (DRT,   resized nets; still
+                                                                                             pass    stalls
+                                                                                             23)
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -88,7 +92,8 @@ signoff-4 the same again, from a clean checkout of a later commit with the same 
 second machine. Runs from area-study-1 on are the work of release 1.1 (top-grt-1 on the release 1.0 top): top-grt-1 reports the
 flow's figures at global route after the repairs, and its overflow column the tracks over
 on any layer after the repairs' incremental routes; the placement runs report growth and
-outlines, whose timing is judged later. The sign-off command's
+outlines, whose timing is judged later. top-eco-1 reports the ECO's setup after its
+repairs and the detailed router's violations at its last pass. The sign-off command's
 main figures of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,
@@ -97,4 +102,5 @@ Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-rout
 ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``, and for
 release 1.1 ``area-study-1.rst``, ``top-grt-1.rst``, ``chan-place-3.rst`` (with
 chan-place-2), ``top-place-3.rst`` (with top-place-2), ``chan-route-4.rst``,
-``top-place-4.rst``, ``top-grt-2.rst``, ``chan-route-5.rst`` and ``signoff-5.rst``. Pictures of each level are in ``pictures/``.
+``top-place-4.rst``, ``top-grt-2.rst``, ``chan-route-5.rst``, ``signoff-5.rst`` and
+``top-eco-1.rst``. Pictures of each level are in ``pictures/``.

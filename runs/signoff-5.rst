@@ -73,7 +73,9 @@ load buffers, and its antenna repair, with the fix of P26 in place, put 188 diod
 That pin is the SRAM end of the tie net that stopped the antenna repair at global
 route. The repair's estimate on global routes gave the net a violation that the
 sign-off antenna check, run on the routed base layout, does not find (83 nets, none on
-a macro pin), and a diode on it sent the net back to the router. A second attempt
+a macro pin), and a diode on it sent the net back to the router. (Run ``top-eco-1`` read the ECO's database before its route again: there the net
+has only its tie cell and the SRAM pin and keeps its wire, so this reading is not
+confirmed.) A second attempt
 also routed again the nets of the macro pins within 10 um, and on the same error every
 net on a macro pin (1,354). The router then found access for every pin but stayed at
 9,700 to 9,750 violations from its 5th to its 18th pass, and it was stopped.

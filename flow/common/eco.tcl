@@ -22,11 +22,14 @@ foreach corner $::env(CORNERS) {
 # against their 300 fF limit once routed (finding P20). The read parasitics stay on the rest.
 est::set_parasitics_src placement
 
+# A net's pins with their cells' places and masters. A cell resized in place changes its pins'
+# shapes, so its nets are routed again too: without the master, 58 cells resized in place kept
+# their old wires on the new pins (run signoff-5).
 proc net_shape {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -133,6 +136,23 @@ proc route_changed {args} {
   detailed_route {*}$args
 }
 
+# The clock tree's non-default rules taken off before the detailed route
+# Read in a session of its own, the routed top breaks them at its tree cells' own pins: the
+# detailed router found 1,857 spacing violations on the routed database of run signoff-5, all on
+# nets with such a rule (876 on Metal1 between the rail and a tree buffer's pin), where the route
+# that made it had ended with none. No rule took them, so the ECO's route kept them and stalled.
+# The routed wires keep their width; nets routed again here get the default width and spacing.
+proc clear_tree_rules {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "Non-default rules taken off $cleared nets before the detailed route"
+}
+
 # Repairs on the present parasitics, then the changed nets routed again
 proc eco_round {round} {
   set block [ord::get_db_block]
@@ -183,6 +203,7 @@ proc eco_round {round} {
     return 0
   }
 
+  clear_tree_rules
   set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1]
   route_changed {*}$route_args
   set antenna_rounds 0

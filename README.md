@@ -22,7 +22,13 @@ synthesis (see Release below). Its partition passes `signoff run` with SIGNOFF P
 (29 checks) and `signoff run --release` (30 checks) on the layout of run `signoff-5`.
 Its top is routed, with no violation left by the detailed route, but the detailed
 route of its ECO stage does not converge (finding P27), and the top's sign-off,
-checks, hand-off and flat timing have not been run (`runs/signoff-5.rst`). Release
+checks, hand-off and flat timing have not been run (`runs/signoff-5.rst`). Run
+`top-eco-1` found two causes and fixed them in the ECO stage (the clock tree's
+non-default rules, which the routed top breaks at its own tree cells' pins once read
+again, and the nets of cells resized in place); the ECO's route then stalled at about
+7,400 violations instead of 9,800, so P27 stays open. The partition's signed-off
+layout was made with the ECO stage of commit `c2ac9d7`, before those changes; a new
+`make signoff` runs the partition's ECO stage again with them. Release
 1.0 is rebuilt by checking out commit `9741440` and running `make signoff`. The rest
 of this section and the targets table give release 1.0's figures.
 
