@@ -161,12 +161,15 @@ top-finish: top-route
 
 TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/sfd_top/eco
 
+# The top's ECO routes every net again from its guides: its incremental route stops at an SRAM
+# pin off the routing grid (DRT-1231, runs signoff-5 and top-eco-1).
+
 top-eco: top-finish
 	$(MAKE) --no-print-directory $(TOP_ECO)/eco.done
 
 $(TOP_ECO)/eco.done: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS) flow/sfd_top/unique_names.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfd_top/unique_names.tcl RUN_LOG_NAME_STEM=6_0_unique_names
-	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO),signoff/sfd_top.toml,sfd_top,$(TOP_ORFS) FLOW_VARIANT=eco)
+	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO),signoff/sfd_top.toml,sfd_top,$(TOP_ORFS) FLOW_VARIANT=eco ECO_ROUTE_ALL=1)
 
 top-clean:
 	$(TOP_ORFS) clean_all

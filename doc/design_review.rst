@@ -721,12 +721,13 @@ run that covers the fix.
        pins (1,857 spacing violations on a database whose route ended with
        none), so the stage takes those rules off before its route; and 58
        cells resized in place kept their old wires, so a net's pins are now
-       compared with their masters. With both, the whole-top reroute stalled
-       at about 7,400 violations instead of 9,800, mostly shorts on Metal2 and
-       Metal3 in the standard-cell area, and DRT-1231 still stops the
-       incremental route. No guide is marked congested before that route (0
-       of 473,416). Not yet run: a top routed after the fixed antenna repair
-       of P26, whose ECO has fewer diodes to place.
+       compared with their masters. The stall itself came from routing again
+       in the session whose first route had stopped on DRT-1231: the same
+       whole-top route in a session of its own came to 1,051 violations at its
+       4th pass and 393 at its 6th, as the base route did. The stage now stops
+       on that error, and the top's ECO routes every net from its guides in
+       its first route (``ECO_ROUTE_ALL``). Open until that stage ends clean
+       and the top signs off.
      - Runs ``signoff-5``, ``top-eco-1``
 
 Review of the area recovery (release 1.1)

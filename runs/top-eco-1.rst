@@ -84,12 +84,32 @@ change). The pin access step found access for all 2,812 macro and port pins in e
 route of these runs, the base route's included, so why a later pass finds none for this
 pin is not known.
 
+The same route in a session of its own
+--------------------------------------
+
+The database of step 1, with the tree's rules taken off and every signal wire taken up,
+was routed once more by ``detailed_route -droute_end_iter 6`` in a session of its own
+(15:42 to 15:58 UTC, 12 threads):
+
+.. code-block:: text
+
+   pass          0       1       2      3    4    5    6
+   own session 32,262  15,641  14,133  1,051  542  458  393
+
+That is the base route's course (1,253 at its 4th pass, 499 at its 6th), on the ECO's
+placement and guides. The stall of the stage's own whole-top route therefore came from
+routing a second time in the session whose first route had stopped on DRT-1231, not from
+the ECO's cells, places or guides. The stage now stops on that error (FLW-0933) instead
+of routing again in the same session, and the top's ECO routes every net from its guides
+in its first route (``ECO_ROUTE_ALL = 1``, given in the Makefile's top ECO recipe), so
+that no route stops on a kept net.
+
 Still open
 ----------
 
-- Why the routed top, read again, breaks its own tree rules, and why the ECO's route
-  stalls near 7,400 where the base route of the same guides converged. The violations of
-  the stalled passes were not written out, since the route writes them only at its end.
+- Why the routed top, read again, breaks its own tree rules. The ECO stage with
+  ``ECO_ROUTE_ALL`` had not ended when this record was written; its sign-off has not
+  been run.
 - Why the route finds no access point for ``A_BIST_BM[33]``. The record of ``signoff-5``
   put a diode on its tie net (``net2463``); in this run's database the net has only the
   tie cell and the SRAM pin, and keeps its wire.

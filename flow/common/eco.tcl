@@ -115,25 +115,20 @@ proc destroy_wire {net} {
   return 0
 }
 
-# Detailed route of the nets without wires. Where a pin still has no access point, every signal
-# wire is taken up and the whole level routed again from its guides. Taking up only the nets on
-# macro pins (1,354 at the top) found access, but the route then stayed at 9,700 violations
-# (run signoff-5).
+# Detailed route of the nets without wires
+# A detailed route that stops on a pin without access point (DRT-1231) leaves the router's own
+# state behind in this session: a second route here, of every net of the top from its guides,
+# stalled near 7,400 violations from its 4th pass on, where the same route in a session of its
+# own came to 1,051 at its 4th pass, as the base route did (run top-eco-1). So that error stops
+# the stage; a level whose incremental route meets it routes every net (ECO_ROUTE_ALL).
 proc route_changed {args} {
   if {![catch {detailed_route {*}$args} message]} {
     return
   }
-  if {$message ne "DRT-1231"} {
-    error "detailed route failed: $message"
+  if {$message eq "DRT-1231"} {
+    utl::error FLW 933 "ECO detailed route found a pin without access point; set ECO_ROUTE_ALL = 1 for this level"
   }
-  set taken 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-      incr taken [destroy_wire $net]
-    }
-  }
-  puts "Detailed route stopped at a pin without access point (DRT-1231): all $taken routed nets routed again"
-  detailed_route {*}$args
+  error "detailed route failed: $message"
 }
 
 # The clock tree's non-default rules taken off before the detailed route
@@ -198,6 +193,17 @@ proc eco_round {round} {
     incr opened [destroy_wire $net]
   }
   puts "ECO round $round: $rerouted nets to route, and $opened beside their macro pins"
+  # The top's incremental route stopped at an SRAM pin off the routing grid on a net that it
+  # kept (DRT-1231, runs signoff-5 and top-eco-1), so the top routes every net again
+  if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+    set taken 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        incr taken [destroy_wire $net]
+      }
+    }
+    puts "ECO round $round: ECO_ROUTE_ALL, $taken more nets to route, every net from its guides"
+  }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
   if {$rerouted == 0} {
     return 0

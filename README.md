@@ -25,8 +25,11 @@ route of its ECO stage does not converge (finding P27), and the top's sign-off,
 checks, hand-off and flat timing have not been run (`runs/signoff-5.rst`). Run
 `top-eco-1` found two causes and fixed them in the ECO stage (the clock tree's
 non-default rules, which the routed top breaks at its own tree cells' pins once read
-again, and the nets of cells resized in place); the ECO's route then stalled at about
-7,400 violations instead of 9,800, so P27 stays open. The partition's signed-off
+again, and the nets of cells resized in place). It also found why the route stalled:
+after a route that stops on a pin without access point, a second route in the same
+session does not converge, while the same whole-top route in a session of its own came
+to 393 violations by its 6th pass. The top's ECO now routes every net in its first
+route; that stage has not yet ended clean, so P27 stays open. The partition's signed-off
 layout was made with the ECO stage of commit `c2ac9d7`, before those changes; a new
 `make signoff` runs the partition's ECO stage again with them. Release
 1.0 is rebuilt by checking out commit `9741440` and running `make signoff`. The rest
