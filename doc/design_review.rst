@@ -726,8 +726,9 @@ run that covers the fix.
        whole-top route in a session of its own came to 1,051 violations at its
        4th pass and 393 at its 6th, as the base route did. The stage now stops
        on that error, and the top's ECO routes every net from its guides in
-       its first route (``ECO_ROUTE_ALL``). Open until that stage ends clean
-       and the top signs off.
+       its first route (``ECO_ROUTE_ALL``); that route was at 8 violations at
+       its 53rd pass when work stopped. Open until the stage ends clean and the
+       top signs off.
      - Runs ``signoff-5``, ``top-eco-1``
 
 Review of the area recovery (release 1.1)

@@ -66,10 +66,10 @@ chan-route-5        sfd_chan    ECO, sign-off    -0.005    --      +0.038       
 signoff-5           both        make signoff     +0.052    0       +0.031          15 first  0       sfd_chan SIGNOFF
                                 resumed; top     (chan)            (chan)          route, 0  (chan)  PASS and --release;
                                 ECO stopped                                        repairs           top open at ECO
-top-eco-1           sfd_top     ECO route        +0.216    --      --              --        7,407   stall: a 2nd route
-                                (stopped)        (flow)                                      (DRT,   in one session; 393
-                                                                                             pass    at pass 6 in a
-                                                                                             23)     session of its own
+top-eco-1           sfd_top     ECO route        +0.216    --      --              --        8 (DRT, stall: a 2nd route
+                                (not ended)      (flow)                                      pass    in one session;
+                                                                                             52)     whole top in the
+                                                                                                     first route
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -93,7 +93,8 @@ second machine. Runs from area-study-1 on are the work of release 1.1 (top-grt-1
 flow's figures at global route after the repairs, and its overflow column the tracks over
 on any layer after the repairs' incremental routes; the placement runs report growth and
 outlines, whose timing is judged later. top-eco-1 reports the ECO's setup after its
-repairs and the detailed router's violations at its last pass. The sign-off command's
+repairs and the detailed router's violations at the last pass of its ECO stage with
+``ECO_ROUTE_ALL`` (7,407 at pass 23 before that change). The sign-off command's
 main figures of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,

@@ -104,12 +104,28 @@ of routing again in the same session, and the top's ECO routes every net from it
 in its first route (``ECO_ROUTE_ALL = 1``, given in the Makefile's top ECO recipe), so
 that no route stops on a kept net.
 
+The ECO stage with ``ECO_ROUTE_ALL``
+-----------------------------------
+
+The ECO stage of commit ``1c5d640`` was started on the same inputs at 15:59 UTC, 12
+threads. Its repairs gave the same figures; its route of every net began at 16:03 and
+went the same course as the route in a session of its own, pass for pass:
+
+.. code-block:: text
+
+   pass   0       3      6    10   20   30   40   52
+          32,262  1,051  393  240  103  58   61   8
+
+At 16:41, 38 minutes into the route, it was at its 53rd pass with 8 violations left. Work
+stopped before the route ended, so its last count, its antenna rounds, the fill, the
+final report and GDS, and the top's sign-off were not reached.
+
 Still open
 ----------
 
-- Why the routed top, read again, breaks its own tree rules. The ECO stage with
-  ``ECO_ROUTE_ALL`` had not ended when this record was written; its sign-off has not
-  been run.
+- Why the routed top, read again, breaks its own tree rules.
+- Whether the ECO's route ends with no violation: it had 8 left at its 53rd pass, where
+  the base route had ended with none.
 - Why the route finds no access point for ``A_BIST_BM[33]``. The record of ``signoff-5``
   put a diode on its tie net (``net2463``); in this run's database the net has only the
   tie cell and the SRAM pin, and keeps its wire.

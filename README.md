@@ -29,7 +29,9 @@ again, and the nets of cells resized in place). It also found why the route stal
 after a route that stops on a pin without access point, a second route in the same
 session does not converge, while the same whole-top route in a session of its own came
 to 393 violations by its 6th pass. The top's ECO now routes every net in its first
-route; that stage has not yet ended clean, so P27 stays open. The partition's signed-off
+route, and that route went the same course: 8 violations at its 53rd pass, when work
+stopped before it ended. P27 stays open until the stage ends clean and the top signs
+off. The partition's signed-off
 layout was made with the ECO stage of commit `c2ac9d7`, before those changes; a new
 `make signoff` runs the partition's ECO stage again with them. Release
 1.0 is rebuilt by checking out commit `9741440` and running `make signoff`. The rest
