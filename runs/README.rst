@@ -66,10 +66,10 @@ chan-route-5        sfd_chan    ECO, sign-off    -0.005    --      +0.038       
 signoff-5           both        make signoff     +0.052    0       +0.031          15 first  0       sfd_chan SIGNOFF
                                 resumed; top     (chan)            (chan)          route, 0  (chan)  PASS and --release;
                                 ECO stopped                                        repairs           top open at ECO
-top-eco-1           sfd_top     ECO route        +0.216    --      --              --        8 (DRT, stall: a 2nd route
-                                (not ended)      (flow)                                      pass    in one session;
-                                                                                             52)     whole top in the
-                                                                                                     first route
+top-eco-1           sfd_top     ECO route        +0.216    --      --              --        8       stall: a 2nd route
+                                (not ended)      (flow)                                      (DRT,   in one session;
+                                                                                             pass    whole top in the
+                                                                                             52)     first route
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2

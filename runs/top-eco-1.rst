@@ -1,5 +1,5 @@
 top-eco-1: why the top's ECO route does not converge (release 1.1)
-=================================================================
+==================================================================
 
 Probes on the databases of run ``signoff-5`` at commit ``c2ac9d7``, OpenROAD 26Q2 at
 12 threads, outside ``make``. Finding P27.
