@@ -54,6 +54,7 @@ Decided
   (``clear_tree_rules``). Routed wires keep their width; nets routed again get the
   default width and spacing. The sign-off DRC judges the layout by the kit's deck,
   which knows no such rule.
+
 The ECO stage again, with both changes
 --------------------------------------
 
