@@ -106,7 +106,7 @@ in its first route (``ECO_ROUTE_ALL = 1``, given in the Makefile's top ECO recip
 that no route stops on a kept net.
 
 The ECO stage with ``ECO_ROUTE_ALL``
------------------------------------
+------------------------------------
 
 The ECO stage of commit ``1c5d640`` was started on the same inputs at 15:59 UTC, 12
 threads. Its repairs gave the same figures; its route of every net began at 16:03 and
