@@ -730,6 +730,21 @@ run that covers the fix.
        its 53rd pass when work stopped. Open until the stage ends clean and the
        top signs off.
      - Runs ``signoff-5``, ``top-eco-1``
+   * - P28
+     - The release 1.1 top's north ports were spread over the whole north edge
+       of the spine, and 127 of the 156 stood over the north FFT SRAM, 3.78 um
+       from its edge. Their nets can cross the SRAM pair only on Metal5, with
+       the SRAM grid's stripe pairs, and on TopMetal1, where its 12 um straps
+       leave four or five tracks in 40 um. The top's detailed route of run
+       ``signoff-6`` ended at its 64th pass with 36 violations, all over that
+       SRAM on those nets, where the same floorplan had routed clean in
+       ``signoff-5``.
+     - high
+     - The register bus's ports stand over the strip west of the north pair,
+       where the register file starts, and the TAP, clock, reset and
+       ``scan_en`` ports over the strip east of it, 0.96 um apart on Metal4;
+       the scan port pairs stay above their columns.
+     - Run ``signoff-7`` (the top's detailed route with the new pins)
 
 Review of the area recovery (release 1.1)
 -----------------------------------------

@@ -13,7 +13,7 @@ figures taken from the layout.
 
 These notes describe release 1.1 where its layout is settled: the pins, the supply
 taps, the scan chains and the placement of the SRAMs, from the top's floorplan of run
-``signoff-5``. Its timing, power and sign-off figures are not yet measured, since the
+``signoff-5`` with the north pins moved beside the north FFT SRAM pair (finding P28). Its timing, power and sign-off figures are not yet measured, since the
 release 1.1 top has not completed its ECO stage, and the figures below that name runs
 ``signoff-1`` to ``signoff-4`` are those of release 1.0, whose outline was larger
 (3,561.12 x 2,373.84 um against 3,339.84 x 2,226.42 um) and whose AXI4-Lite window
@@ -26,16 +26,19 @@ Pins
 The pin table is written from the top's final DEF by ``scripts/pin_table.py``
 (``make pin-table``), and ``make pin-table-check`` fails when the table in these
 notes differs from what that DEF gives. The table below was written from the
-floorplan of the release 1.1 top in run ``signoff-5``, whose pins the later stages
-do not move, and it is held to the final DEF once that exists.
+floorplan of the release 1.1 top with the north pins of finding P28, built on the
+partition of run ``signoff-6``; the later stages do not move pins, and ``make
+signoff`` holds the table to the final DEF of run ``signoff-7``.
 
 Every signal pin is a 0.2 um wide rectangle that runs 1.0 um in from the die edge,
 and the table gives its centre. The front-end and AXI4-Stream pins sit 0.42 um apart
 on Metal3 and Metal5 in turn, so each layer has a pin on every second track. The
-north pins are on Metal4, 5.76 um apart, in the groups AXI4-Lite, TAP, clock and
-reset, and ``scan_en``, with five pitches between groups. Each pair of ``scan_in[i]``
-and ``scan_out[i]`` stands among them above the column of the spine that chain i runs
-through (see Scan), so the pairs split some buses into several rows of the table. No
+north pins are on Metal4, 0.96 um apart, so that Metal4 has a pin on every second
+track. The AXI4-Lite pins stand over the strip west of the north FFT SRAM pair, and
+the TAP, clock and reset, and ``scan_en`` pins over the strip east of it, with five
+pitches between groups. Each pair of ``scan_in[i]`` and ``scan_out[i]`` stands above
+the column of the spine that chain i runs through (see Scan), so some pairs split a
+bus into several rows of the table. No
 signal pin is on the south edge.
 
 A bus whose bits stand next to each other at one pitch takes one row, listed from

@@ -504,7 +504,13 @@ partitions stand two on each side of the spine. Between the two west partitions 
 arm of the top runs from the spine to the west edge and carries the front-end
 buses, with ``fe_io`` at its west end. An east arm does the same for ``m_axis_`` and
 ``axis_out``. The AXI4-Lite, TAP, clock, reset and scan ports enter on the north
-edge at the spine.
+edge at the spine. The AXI4-Lite ports stand over the strip west of the north FFT
+SRAM pair, where the register file starts, and the TAP, clock, reset and ``scan_en``
+ports over the strip east of it, where the TAP sits; only the scan port pairs stand
+over the pair, each above its chain's column. A net from a port over the pair can
+cross it only on Metal5 and TopMetal1, both taken in part by the SRAM's supply grid,
+and with 127 of the 156 north ports over the pair the top's detailed route left
+violations over it (finding P28).
 
 =============  ======  ===========  ==========  =========
 Instance       Corner  Orientation  SRAM edge   Pin edge

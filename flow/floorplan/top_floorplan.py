@@ -1,6 +1,7 @@
 """sfd_top floorplan, written as the DEF that the flow's floorplan step starts from."""
 
 import json
+import math
 import os
 import re
 import sys
@@ -143,7 +144,18 @@ def main():
     arm_centre = boxes["u_chan2"][3] + arm / 2
     _, _, flops = fp.standard_cell_area(design, block)
     scan_x = scan_columns(block, partition_boxes, spine_x, flops, fp.setting("DFT_PARTITION_CHAINS"))
-    placed = place_edge(design, block, die, "north", NORTH_PORTS, (spine_x[0], spine_x[1]), ["Metal4"], scan_x)
+    # The register bus enters over the strip west of the north SRAM pair, where the register file
+    # starts, and the TAP, clock and scan enable ports over the strip east of it, where the TAP is
+    # planned. Spread over the whole spine, 127 of the 156 north ports stood over the north FFT SRAM,
+    # which their nets cross only on TopMetal1 between its 12 um straps, and the top's detailed route
+    # of run signoff-6 ended with 36 violations, all over that SRAM on those nets. The scan ports
+    # stay above their columns.
+    north_pair = [box for box in sram_boxes if (box[1] + box[3]) / 2 > (core[1] + core[3]) / 2]
+    west_strip = (spine_x[0], min(box[0] for box in north_pair) - sram_halo)
+    east_strip = (max(box[2] for box in north_pair) + sram_halo, spine_x[1])
+    north_spans = {"axil": west_strip, "tap": east_strip, "clock": east_strip, "scan": east_strip}
+    placed = place_edge(design, block, die, "north", NORTH_PORTS, (spine_x[0], spine_x[1]), ["Metal4"], scan_x,
+                        north_spans)
     placed += place_edge(design, block, die, "west", WEST_PORTS, (arm_centre, arm_centre), ["Metal3", "Metal5"])
     placed += place_edge(design, block, die, "east", EAST_PORTS, (arm_centre, arm_centre), ["Metal3", "Metal5"])
     unplaced = [bterm.getName() for bterm in block.getBTerms()
@@ -318,13 +330,16 @@ def scan_columns(block, partition_boxes, spine_x, flops, partition_report):
     return positions
 
 
-def place_edge(design, block, die, edge, groups, span, layers, pairs=None):
+def place_edge(design, block, die, edge, groups, span, layers, pairs=None, group_spans=None):
     """Ports of the given groups along one die edge, inside span, or centred on it if span is a point.
 
     Neighbouring ports alternate between the given layers and keep two tracks apart on each layer.
     Scan port pairs in pairs (chain index to position) take the two slots nearest their position.
+    A group named in group_spans takes only slots inside its own span, which the slot pitch is then
+    made to hold with the scan pairs that fall in it.
     """
     pairs = pairs or {}
+    group_spans = group_spans or {}
     names = {group: [] for group, _ in groups}
     for bterm in block.getBTerms():
         name = bterm.getName()
@@ -343,7 +358,18 @@ def place_edge(design, block, die, edge, groups, span, layers, pairs=None):
     if span[1] - span[0] < count * least_pitch:
         centre = (span[0] + span[1]) / 2
         span = (centre - count * least_pitch / 2, centre + count * least_pitch / 2)
-    pitch = fp.snap_down((span[1] - span[0]) / count, step / len(layers))
+    pitch = (span[1] - span[0]) / count
+
+    # Each group span holds its groups, the gaps between them and the scan pairs inside it
+    for own in sorted(set(group_spans.values())):
+        members = [group_names for group, group_names in ordered if group_spans.get(group) == own]
+        wanted = sum(len(group_names) for group_names in members) + 4 * (len(members) - 1) + \
+            2 * sum(1 for position in pairs.values() if own[0] <= position <= own[1]) + 1
+        pitch = min(pitch, (own[1] - own[0]) / wanted)
+    if pitch < least_pitch - 1e-6:
+        raise fp.FloorplanError(f"the {edge} edge's port spans need a pitch of {pitch:.2f} um, "
+                                f"under {least_pitch:.2f} um")
+    pitch = fp.snap_down(pitch, step / len(layers))
     first = fp.snap_up(span[0] + pitch / 2, step)
     count = max(count, int((span[1] - first) / pitch) + 1)
 
@@ -357,20 +383,27 @@ def place_edge(design, block, die, edge, groups, span, layers, pairs=None):
         slot = min(free, key=lambda slot: abs(slot - wanted))
         slots[slot], slots[slot + 1] = f"scan_in[{index}]", f"scan_out[{index}]"
     position = 0
+    own_span = None
     for number, (group, group_names) in enumerate(ordered):
-        if number > 0:
+        if group_spans.get(group) != own_span:
+            own_span = group_spans.get(group)
+            position = 0 if own_span is None else max(0, math.ceil((own_span[0] - first) / pitch))
+        elif number > 0:
             gap = 0
             while gap < 4 and position < count:
                 gap += slots[position] is None
                 position += 1
         for name in group_names:
-            while slots[position] is not None:
+            while position < count and slots[position] is not None:
                 position += 1
+            if position >= count or (own_span is not None and first + position * pitch > own_span[1]):
+                raise fp.FloorplanError(f"no room on the {edge} edge for {name} inside its span")
             slots[position] = name
     placed = [name for name in slots if name is not None]
     for group, group_names in ordered:
         print(f"  ports {group}: {len(group_names)} on the {edge} edge from "
-              f"{first + slots.index(group_names[0]) * pitch:.2f}")
+              f"{first + slots.index(group_names[0]) * pitch:.2f} to "
+              f"{first + slots.index(group_names[-1]) * pitch:.2f}, pitch {pitch:.2f} um")
     for index in sorted(pairs, key=pairs.get):
         print(f"  scan_in[{index}] at {first + slots.index(f'scan_in[{index}]') * pitch:.2f} "
               f"for a column centred at {pairs[index]:.2f}")
