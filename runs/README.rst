@@ -70,6 +70,11 @@ top-eco-1           sfd_top     ECO route        +0.216    --      --           
                                 (not ended)      (flow)                                      (DRT,   in one session;
                                                                                              pass    whole top in the
                                                                                              52)     first route
+signoff-6           both        make signoff     +0.054    0       +0.031          11 first  36      sfd_chan SIGNOFF
+                                (release 1.1),   (chan)            (chan)          route     (top    PASS and --release;
+                                stopped after                                                DRT,    top route open
+                                the top's route                                              pass    over the north
+                                                                                             64)     FFT SRAM
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -94,7 +99,8 @@ flow's figures at global route after the repairs, and its overflow column the tr
 on any layer after the repairs' incremental routes; the placement runs report growth and
 outlines, whose timing is judged later. top-eco-1 reports the ECO's setup after its
 repairs and the detailed router's violations at the last pass of its ECO stage with
-``ECO_ROUTE_ALL`` (7,407 at pass 23 before that change). The sign-off command's
+``ECO_ROUTE_ALL`` (7,407 at pass 23 before that change). signoff-6 reports the
+partition's sign-off and the top's first global route and detailed route. The sign-off command's
 main figures of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,
@@ -103,5 +109,5 @@ Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-rout
 ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``, and for
 release 1.1 ``area-study-1.rst``, ``top-grt-1.rst``, ``chan-place-3.rst`` (with
 chan-place-2), ``top-place-3.rst`` (with top-place-2), ``chan-route-4.rst``,
-``top-place-4.rst``, ``top-grt-2.rst``, ``chan-route-5.rst``, ``signoff-5.rst`` and
-``top-eco-1.rst``. Pictures of each level are in ``pictures/``.
+``top-place-4.rst``, ``top-grt-2.rst``, ``chan-route-5.rst``, ``signoff-5.rst``,
+``top-eco-1.rst`` and ``signoff-6.rst``. Pictures of each level are in ``pictures/``.

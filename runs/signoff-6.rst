@@ -1,5 +1,5 @@
 signoff-6: release 1.1 from a clean checkout, partition signed off, stopped after the top's detailed route
-=========================================================================================================
+==========================================================================================================
 
 ``make signoff`` ran in a fresh clone of main at commit ``d9a8caf`` with an empty
 ``build/``, from 2026-12-28 17:03:37 UTC, with the thread counts that it pins. It was

@@ -18,24 +18,20 @@ four FFT SRAMs in the spine, after its ECO stage (runs `signoff-2` and `signoff-
 
 Release 1.0 is signed off. Release 1.1, which main now builds, is signed off at the
 partition and open at the top. Release 1.1 recovers area by microarchitecture and
-synthesis (see Release below). Its partition passes `signoff run` with SIGNOFF PASS
-(29 checks) and `signoff run --release` (30 checks) on the layout of run `signoff-5`.
-Its top is routed, with no violation left by the detailed route, but the detailed
-route of its ECO stage does not converge (finding P27), and the top's sign-off,
-checks, hand-off and flat timing have not been run (`runs/signoff-5.rst`). Run
-`top-eco-1` found two causes and fixed them in the ECO stage (the clock tree's
-non-default rules, which the routed top breaks at its own tree cells' pins once read
-again, and the nets of cells resized in place). It also found why the route stalled:
-after a route that stops on a pin without access point, a second route in the same
-session does not converge, while the same whole-top route in a session of its own came
-to 393 violations by its 6th pass. The top's ECO now routes every net in its first
-route, and that route went the same course: 8 violations at its 53rd pass, when work
-stopped before it ended. P27 stays open until the stage ends clean and the top signs
-off. The partition's signed-off
-layout was made with the ECO stage of commit `c2ac9d7`, before those changes; a new
-`make signoff` runs the partition's ECO stage again with them. Release
-1.0 is rebuilt by checking out commit `9741440` and running `make signoff`. The rest
-of this section and the targets table give release 1.0's figures.
+synthesis (see Release below). A `make signoff` from a clean checkout of release 1.1
+(run `signoff-6`, commit `d9a8caf`) signed the partition off again, with SIGNOFF PASS
+(29 checks) and `signoff run --release` (30 checks), in a partition phase of 18
+minutes, and its partition is the first built with the ECO stage of run `top-eco-1`.
+The top's detailed route of that run ended after 2 hours with 36 violations, all over
+the north FFT SRAM on the nets of the north ports, 127 of which stood over it (finding
+P28), and the run was stopped before the top's ECO stage (`runs/signoff-6.rst`). The
+north ports now enter over the strips beside the north SRAM pair, and a new `make
+signoff` from a clean checkout of commit `c7c738f` (run `signoff-7`) was started to
+build and sign off both levels with them. Until it ends, the top's ECO stage with its
+whole-top route (finding P27), the top's sign-off, checks, drop, hand-off, flat timing
+and `--release`, and the wall time against 4 h 30 min stay open. Release 1.0 is
+rebuilt by checking out commit `9741440` and running `make signoff`. The rest of this
+section and the targets table give release 1.0's figures.
 
 Both levels of release 1.0 are signed off by one `make signoff` from a clean checkout (run
 `signoff-3`, commit `df59123`, 5 h 13 min from 09:31 to 14:45 UTC on 2026-12-27, with
@@ -173,12 +169,13 @@ The partition's scan wiring share rose because the recovery took out logic and i
 wiring but kept most chained flip-flops (1,761 against 2,078), and it stays far under
 5%.
 
-Open in release 1.1: the top's ECO stage, whose detailed route stalls near 9,800
-violations on the release 1.1 top (finding P27), and with it the top's sign-off, checks,
-drop, hand-off and flat timing; the clean `make signoff` within 4 h 30 min on the
-machine of `signoff-3`; `signoff run --release` at the top; the integration notes'
-timing and power figures; and the antenna margin in the ECO stage (finding P6). The
-review table lists the findings of this build as P24 to P27 and A1 to A5.
+Open in release 1.1: the top's detailed route with the north ports beside the north
+FFT pair (finding P28) and its ECO stage with the whole-top route (finding P27), and
+with them the top's sign-off, checks, drop, hand-off and flat timing; the clean `make
+signoff` within 4 h 30 min on the machine of `signoff-3` (run `signoff-7`, started);
+`signoff run --release` at the top; the integration notes' timing and power figures;
+and the antenna margin in the ECO stage (finding P6). The review table lists the
+findings of this build as P24 to P28 and A1 to A5.
 
 ## Verification
 
