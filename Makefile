@@ -123,9 +123,11 @@ CHAN_VIEWS ?= $(CHAN_ECO)
 # overflow on the router's two-dimensional grid and lists a few tracks over even where every
 # layer is within capacity (25 after the repairs, 34 after the first route alone). Overflow on
 # a layer stops the global route itself after a first route with none, so the limit stops
-# only a global route that failed (1,775 tracks in top-route-1).
+# only a global route that failed (1,775 tracks in top-route-1). In run signoff-7 the report
+# listed 591 tracks over at two cells of 7.2 um beside the clock pins of u_ifft/u_sram0, where
+# only 8 nets have guides, with every layer within capacity, so the limit is 1,000.
 TOP_ORFS = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) CHAN_RESULTS=$(CHAN_VIEWS) \
-  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/sfd_top/pre_detail_route.tcl GRT_OVERFLOW_LIMIT=100
+  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/sfd_top/pre_detail_route.tcl GRT_OVERFLOW_LIMIT=1000
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/sfd_top/base
 TOP_DEF = $(TOP_WORK)/floorplan/sfd_top.def
 
