@@ -740,11 +740,13 @@ run that covers the fix.
        SRAM on those nets, where the same floorplan had routed clean in
        ``signoff-5``.
      - high
-     - The register bus's ports stand over the strip west of the north pair,
-       where the register file starts, and the TAP, clock, reset and
+     - Fixed. The register bus's ports stand over the strip west of the north
+       pair, where the register file starts, and the TAP, clock, reset and
        ``scan_en`` ports over the strip east of it, 0.96 um apart on Metal4;
-       the scan port pairs stay above their columns.
-     - Run ``signoff-7`` (the top's detailed route with the new pins)
+       the scan port pairs stay above their columns. The top's detailed route
+       of run ``signoff-7``, on the same partition as ``signoff-6``, ended with
+       no violation at its 8th pass, after 32 minutes.
+     - Run ``signoff-7``, detailed route of the top
 
 Review of the area recovery (release 1.1)
 -----------------------------------------

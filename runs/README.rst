@@ -75,6 +75,9 @@ signoff-6           both        make signoff     +0.054    0       +0.031       
                                 stopped after                                                DRT,    top route open
                                 the top's route                                              pass    over the north
                                                                                              64)     FFT SRAM
+signoff-7           both        make signoff     +0.054    0       +0.031          0 first   0 top   P28 fixed; top
+                                (release 1.1),   (chan)            (chan)          route     base    ECO route in
+                                resumed once                                                 route   progress
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -100,7 +103,8 @@ on any layer after the repairs' incremental routes; the placement runs report gr
 outlines, whose timing is judged later. top-eco-1 reports the ECO's setup after its
 repairs and the detailed router's violations at the last pass of its ECO stage with
 ``ECO_ROUTE_ALL`` (7,407 at pass 23 before that change). signoff-6 reports the
-partition's sign-off and the top's first global route and detailed route. The sign-off command's
+partition's sign-off and the top's first global route and detailed route, and signoff-7
+the same with the north ports of finding P28. The sign-off command's
 main figures of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,
@@ -110,4 +114,4 @@ Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-rout
 release 1.1 ``area-study-1.rst``, ``top-grt-1.rst``, ``chan-place-3.rst`` (with
 chan-place-2), ``top-place-3.rst`` (with top-place-2), ``chan-route-4.rst``,
 ``top-place-4.rst``, ``top-grt-2.rst``, ``chan-route-5.rst``, ``signoff-5.rst``,
-``top-eco-1.rst`` and ``signoff-6.rst``. Pictures of each level are in ``pictures/``.
+``top-eco-1.rst``, ``signoff-6.rst`` and ``signoff-7.rst``. Pictures of each level are in ``pictures/``.

@@ -25,11 +25,15 @@ minutes, and its partition is the first built with the ECO stage of run `top-eco
 The top's detailed route of that run ended after 2 hours with 36 violations, all over
 the north FFT SRAM on the nets of the north ports, 127 of which stood over it (finding
 P28), and the run was stopped before the top's ECO stage (`runs/signoff-6.rst`). The
-north ports now enter over the strips beside the north SRAM pair, and a new `make
-signoff` from a clean checkout of commit `c7c738f` (run `signoff-7`) was started to
-build and sign off both levels with them. Until it ends, the top's ECO stage with its
-whole-top route (finding P27), the top's sign-off, checks, drop, hand-off, flat timing
-and `--release`, and the wall time against 4 h 30 min stay open. Release 1.0 is
+north ports now enter over the strips beside the north SRAM pair. A new `make signoff`
+from a clean checkout of commit `c7c738f` (run `signoff-7`, resumed at `ca2f130` after
+a guard on the global route's overflow report stopped it) built the same partition
+again, byte for byte, and routed the top with no violation at the 8th pass of its
+detailed route, in 32 minutes (P28 fixed). Its top's ECO stage, which routes every net
+again from its guides (finding P27), was at its 42nd pass with 28 violations (7 at the
+41st) when this was written, and the top's sign-off, checks, drop, hand-off, flat
+timing and `--release`, and the wall time against 4 h 30 min, stay open until it ends
+(`runs/signoff-7.rst`). Release 1.0 is
 rebuilt by checking out commit `9741440` and running `make signoff`. The rest of this
 section and the targets table give release 1.0's figures.
 
@@ -169,10 +173,9 @@ The partition's scan wiring share rose because the recovery took out logic and i
 wiring but kept most chained flip-flops (1,761 against 2,078), and it stays far under
 5%.
 
-Open in release 1.1: the top's detailed route with the north ports beside the north
-FFT pair (finding P28) and its ECO stage with the whole-top route (finding P27), and
-with them the top's sign-off, checks, drop, hand-off and flat timing; the clean `make
-signoff` within 4 h 30 min on the machine of `signoff-3` (run `signoff-7`, started);
+Open in release 1.1: the top's ECO stage with the whole-top route (finding P27), and
+with it the top's sign-off, checks, drop, hand-off and flat timing; the clean `make
+signoff` within 4 h 30 min on the machine of `signoff-3` (run `signoff-7` in progress);
 `signoff run --release` at the top; the integration notes' timing and power figures;
 and the antenna margin in the ECO stage (finding P6). The review table lists the
 findings of this build as P24 to P28 and A1 to A5.
