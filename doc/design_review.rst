@@ -728,8 +728,12 @@ run that covers the fix.
        on that error, and the top's ECO routes every net from its guides in
        its first route (``ECO_ROUTE_ALL``); that route was at 8 violations at
        its 53rd pass when work stopped. Open until the stage ends clean and the
-       top signs off.
-     - Runs ``signoff-5``, ``top-eco-1``
+       top signs off. In run ``signoff-7`` the stage's whole-top route on a top
+       whose base route had ended clean at its 8th pass still had 22
+       violations after 43 passes, and was stopped; the flow's detailed-route
+       step was read and passes no platform argument that the ECO's route
+       lacks.
+     - Runs ``signoff-5``, ``top-eco-1``, ``signoff-7``
    * - P28
      - The release 1.1 top's north ports were spread over the whole north edge
        of the spine, and 127 of the 156 stood over the north FFT SRAM, 3.78 um

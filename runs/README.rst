@@ -76,8 +76,9 @@ signoff-6           both        make signoff     +0.054    0       +0.031       
                                 the top's route                                              pass    over the north
                                                                                              64)     FFT SRAM
 signoff-7           both        make signoff     +0.054    0       +0.031          0 first   0 top   P28 fixed; top
-                                (release 1.1),   (chan)            (chan)          route     base    ECO route in
-                                resumed once                                                 route   progress
+                                (release 1.1),   (chan)            (chan)          route     base    ECO route at 22
+                                stopped in the                                               route   after 43 passes
+                                top's ECO stage
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2

@@ -3,7 +3,7 @@ signoff-7: release 1.1 from a clean checkout, with the north ports beside the no
 
 ``make signoff`` ran in a fresh clone of main at commit ``c7c738f`` with an empty
 ``build/``, from 2026-12-28 19:56:43 UTC, with the thread counts that it pins. Beside
-its first 40 minutes a CI run of commit ``d65fea0`` ran at the lowest scheduling
+its first 20 minutes a CI run of commit ``d65fea0`` ran at the lowest scheduling
 priority (16 of 16 steps passed). The top's detailed route stopped at once on the
 guard that reads the global route's two-dimensional overflow report (FLW-0972, 591
 tracks over against a limit of 100), at 20:39:36 UTC. The 591 tracks lay at two cells
@@ -54,5 +54,29 @@ that the flow times with both corners in one session. It put 157 diodes, took th
 clock tree's rules off 646 nets, and routed every net again from its guides
 (``ECO_ROUTE_ALL``), from about 21:40 UTC. That route went 31,183 violations after its
 first pass, 763 after the fourth, 53 after the 15th, 21 after the 32nd and 7 after the
-40th, and had 28 at its 42nd pass at 22:45 UTC, far slower in its tail than the base
-route of the same placement.
+40th, 28 after the 42nd and 22 after the 43rd, far slower in its tail than the base
+route of the same placement, whose tail closed in four passes. From the 42nd pass on a
+pass took about seven minutes. The run was stopped at 23:10 UTC in the 44th pass, since
+the remaining passes could not end, and the top's sign-off after them could not run,
+within the session. The route writes its violation report only at its end, so where
+the last violations lay is not known.
+
+Not yet explained: why the ECO's route of every net from the same guides converges so
+much more slowly than the base route. The same happened on the layout of run
+``signoff-5`` (run ``top-eco-1``: 8 violations at the 53rd pass). Read so far: the
+flow's detailed-route step passes no platform argument that the ECO's route lacks
+(the kit's platform sets none of the via-in-pin, seed or PDN-via variables, and both
+routes stop at 64 passes). Left to follow: what the ECO adds before its route (157
+diodes, 142 buffers legalized among placed cells, the tree rules taken off 646 clock
+nets) against the violations of a route that is let end after a few passes.
+
+Wall time
+---------
+
+No whole figure against 4 h 30 min: the run was stopped once by the overflow guard and
+again in the top's ECO stage. Up to the guard it took 43 minutes to the top's global
+route (19:56:43 to 20:39:36 UTC), and after the restart 38 minutes to the end of the
+top's fill and report (20:51:51 to 21:29:51 UTC), so the top was ready for its ECO
+stage after 1 h 21 min of flow. The ECO stage then ran 1 h 40 min without ending. On
+the release 1.0 machine ``signoff-3`` spent 4 h 19 min from its start to the end of the
+top's ECO stage and 5 h 13 min in all.

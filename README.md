@@ -30,10 +30,11 @@ from a clean checkout of commit `c7c738f` (run `signoff-7`, resumed at `ca2f130`
 a guard on the global route's overflow report stopped it) built the same partition
 again, byte for byte, and routed the top with no violation at the 8th pass of its
 detailed route, in 32 minutes (P28 fixed). Its top's ECO stage, which routes every net
-again from its guides (finding P27), was at its 42nd pass with 28 violations (7 at the
-41st) when this was written, and the top's sign-off, checks, drop, hand-off, flat
-timing and `--release`, and the wall time against 4 h 30 min, stay open until it ends
-(`runs/signoff-7.rst`). Release 1.0 is
+again from its guides (finding P27), still had 22 violations after 43 passes, 1 h 40
+min in, with passes of seven minutes, and the run was stopped there
+(`runs/signoff-7.rst`). So the top of release 1.1 is not signed off: its ECO stage, its
+sign-off, checks, drop, hand-off, flat timing and `--release`, and the wall time
+against 4 h 30 min stay open. Release 1.0 is
 rebuilt by checking out commit `9741440` and running `make signoff`. The rest of this
 section and the targets table give release 1.0's figures.
 
@@ -163,7 +164,7 @@ the first synthesis left in (run `area-study-1`):
 | Partition scan wiring, routed | 1.83% | 2.51% | signoff-5 |
 | Die | 3,561.12 x 2,373.84 um (8.45 mm2) | 3,339.84 x 2,226.42 um (7.436 mm2), R0 FFT pairs | top-place-3, signoff-5 |
 | Top scan wiring share (under 5%) | 4.50% placed, 4.60% routed | 4.58% placed (5.37% before the U-shaped chains) | top-place-4, signoff-5 |
-| Top detailed route, 12 threads | 1 h 28 min | 45 min | signoff-3, signoff-5 |
+| Top detailed route, 12 threads | 1 h 28 min | 32 min (45 min in `signoff-5`, 2 h 02 min with 36 left in `signoff-6` before finding P28) | signoff-3, signoff-7 |
 | Sweep at the shortest dwell (limit 197,000) | 196,666 cycles | 196,725 cycles | bench `+test=workload` |
 | Profile (limit 3,000) | 2,236 cycles | 2,236 cycles | bench `+test=workload` |
 | Top setup, hold, power, drop, routed utilization and scan wiring | see the targets table | not yet measured | -- |
@@ -175,7 +176,8 @@ wiring but kept most chained flip-flops (1,761 against 2,078), and it stays far 
 
 Open in release 1.1: the top's ECO stage with the whole-top route (finding P27), and
 with it the top's sign-off, checks, drop, hand-off and flat timing; the clean `make
-signoff` within 4 h 30 min on the machine of `signoff-3` (run `signoff-7` in progress);
+signoff` within 4 h 30 min on the machine of `signoff-3` (run `signoff-7` stopped in
+the top's ECO stage);
 `signoff run --release` at the top; the integration notes' timing and power figures;
 and the antenna margin in the ECO stage (finding P6). The review table lists the
 findings of this build as P24 to P28 and A1 to A5.
