@@ -27,9 +27,10 @@ The pin table is written from the top's final DEF by ``scripts/pin_table.py``
 (``make pin-table``), and ``make pin-table-check`` fails when the table in these
 notes differs from what that DEF gives. The table below was written from the
 floorplan of the release 1.1 top with the north pins of finding P28, built on the
-partition of run ``signoff-6``, and equals the pins of the top's floorplan in run
-``signoff-7``. The later stages do not move pins, and ``make signoff`` holds the table
-to the final DEF; run ``signoff-7`` was stopped before that check.
+partition of run ``signoff-6``, and equals the pins of the top's routed DEF in run
+``signoff-7``, under the name of run ``signoff-8``, the release run that follows it with
+the same floorplan. The later stages do not move pins, and ``make signoff`` holds the
+table to the final DEF (``pin-table-check``).
 
 Every signal pin is a 0.2 um wide rectangle that runs 1.0 um in from the die edge,
 and the table gives its centre. The front-end and AXI4-Stream pins sit 0.42 um apart
