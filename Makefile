@@ -163,13 +163,17 @@ top-finish: top-route
 
 TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/sfd_top/eco
 
-# The top's ECO routes every net again from its guides: its incremental route stops at an SRAM
-# pin off the routing grid (DRT-1231, runs signoff-5 and top-eco-1).
+# The top's ECO routes every net again, globally and in detail, with the flow's own global
+# route and its hooks: its incremental route stops at an SRAM pin off the routing grid (DRT-1231,
+# runs signoff-5 and top-eco-1), and a detailed route of every net from the base route's guides
+# did not converge (run signoff-7). See route_all_global in flow/common/eco.tcl.
+TOP_ROUTE_HOOKS = flow/sfd_top/global_route_settings.tcl flow/sfd_top/post_global_route.tcl \
+  flow/sfd_top/pre_detail_route.tcl
 
 top-eco: top-finish
 	$(MAKE) --no-print-directory $(TOP_ECO)/eco.done
 
-$(TOP_ECO)/eco.done: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS) flow/sfd_top/unique_names.tcl
+$(TOP_ECO)/eco.done: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS) $(TOP_ROUTE_HOOKS) flow/sfd_top/unique_names.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfd_top/unique_names.tcl RUN_LOG_NAME_STEM=6_0_unique_names
 	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO),signoff/sfd_top.toml,sfd_top,$(TOP_ORFS) FLOW_VARIANT=eco ECO_ROUTE_ALL=1)
 

@@ -148,6 +148,39 @@ proc clear_tree_rules {} {
   puts "Non-default rules taken off $cleared nets before the detailed route"
 }
 
+# Every net of the level routed globally again, as the flow's own global route does
+# The whole-top detailed route from the base route's guides, with new guides for the changed
+# nets only, did not converge: 22 violations after 43 passes in run signoff-7, and 35 after 27
+# passes where only the changed nets and those at macro pins were routed again (probe on the
+# same layout). In the probe, the violations at pass 5 were all Metal4, Metal5 and TopMetal1
+# shorts and spacings over the north FFT SRAM u_ifft/u_sram0, on nets that cross it, most of
+# them new or changed (hold buffers, SRAM input buffers), against the SRAM's Metal4 supply pins.
+# The incremental global route of a session that did not make the first route gave those nets
+# guides over the SRAM where the kept nets already filled the tracks, where the flow's base
+# route, from one global route of every net, ended with no violation at its 8th pass. So every
+# wire is taken up and the flow's own sequence runs again: pin access, a global route of every
+# net with the flow's arguments, the global route hook (antenna repair with its margin) and the
+# detailed route hook (overflow guard, unmarked guides).
+proc route_all_global {round} {
+  set block [ord::get_db_block]
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      incr taken [destroy_wire $net]
+    }
+  }
+  puts "ECO round $round: ECO_ROUTE_ALL, $taken wires taken up, every net routed globally again"
+  pin_access
+  set ::global_route_congestion_report $::env(REPORTS_DIR)/congestion_eco_full_$round.rpt
+  global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+  foreach hook {POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL} {
+    if {[info exists ::env($hook)] && $::env($hook) ne ""} {
+      puts "ECO round $round: $hook"
+      source $::env($hook)
+    }
+  }
+}
+
 # Repairs on the present parasitics, then the changed nets routed again
 proc eco_round {round} {
   set block [ord::get_db_block]
@@ -193,24 +226,21 @@ proc eco_round {round} {
     incr opened [destroy_wire $net]
   }
   puts "ECO round $round: $rerouted nets to route, and $opened beside their macro pins"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
   # The top's incremental route stopped at an SRAM pin off the routing grid on a net that it
   # kept (DRT-1231, runs signoff-5 and top-eco-1), so the top routes every net again
   if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
-    set taken 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {SIGNAL CLOCK}} {
-        incr taken [destroy_wire $net]
-      }
-    }
-    puts "ECO round $round: ECO_ROUTE_ALL, $taken more nets to route, every net from its guides"
+    route_all_global $round
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
   if {$rerouted == 0} {
     return 0
   }
 
-  clear_tree_rules
-  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1]
+  # A level routed again from a global route of every net keeps the rules, as its base route did
+  if {!([info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL))} {
+    clear_tree_rules
+  }
+  set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -verbose 1 -drc_report_iter_step 5]
   route_changed {*}$route_args
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < 3} {
