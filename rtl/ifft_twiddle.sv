@@ -9,10 +9,10 @@ module ifft_twiddle (
 
   import sfd_tables_pkg::twiddle_table;
 
-  logic [7:0] index_delayed;
-  logic [7:0] cosine_index;
-  logic [7:0] sine_index;
-  logic       negative_cosine;
+  logic [7:0]  index_delayed;
+  logic [7:0]  cosine_index;
+  logic [7:0]  sine_index;
+  logic        negative_cosine;
   logic [15:0] cosine_value;
 
   // The index comes with the read request; one delay brings the outputs in line with the read data
@@ -21,20 +21,27 @@ module ifft_twiddle (
   end
 
   // Table positions, second quadrant mirrored
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (index_delayed[7]) begin
-      cosine_index <= index_delayed - 8'd128;
-      sine_index <= 8'd0 - index_delayed;
-      negative_cosine <= 1'b1;
+      cosine_index = index_delayed - 8'd128;
     end else begin
-      cosine_index <= 8'd128 - index_delayed;
-      sine_index <= index_delayed;
-      negative_cosine <= 1'b0;
+      cosine_index = 8'd128 - index_delayed;
     end
   end
 
-  // Table lookup
-  assign cosine_value = {1'b0, twiddle_table(cosine_index)};
+  // The cosine is read a cycle ahead of its sign. Synthesis moves a register that stands
+  // between an index and a table behind the table, and the sign-off RTL check then found the
+  // netlist's registers unlike the RTL's (run signoff-8), so the RTL registers the table's
+  // output itself.
+  always_ff @(posedge clk) begin
+    cosine_value <= {1'b0, twiddle_table(cosine_index)};
+    negative_cosine <= index_delayed[7];
+    if (index_delayed[7]) begin
+      sine_index <= 8'd0 - index_delayed;
+    end else begin
+      sine_index <= index_delayed;
+    end
+  end
 
   always_ff @(posedge clk) begin
     twiddle_imag <= {1'b0, twiddle_table(sine_index)};
