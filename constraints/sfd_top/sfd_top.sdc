@@ -99,6 +99,12 @@ set_input_delay {*}$axil_outside -max 7.5 $axil_inputs
 set_input_delay {*}$axil_outside -min 0.0 $axil_inputs
 set_output_delay {*}$axil_outside -max 7.5 $axil_outputs
 set_output_delay {*}$axil_outside -min 0.0 $axil_outputs
+# Flow only: the scan modes time these inputs against the mean arrival of clk, ahead of the
+# gated bus branch, and sign-off read -0.344 ns of hold there (s_axil_bready, run signoff-8),
+# so the flow repairs their hold against both references
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -min 0.0 -add_delay $axil_inputs
+}
 
 # TAP: 45% of tck on each side
 set tap_outside [at_mean_arrival tck]
