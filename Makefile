@@ -167,6 +167,10 @@ TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/sfd_top/eco
 # route and its hooks: its incremental route stops at an SRAM pin off the routing grid (DRT-1231,
 # runs signoff-5 and top-eco-1), and a detailed route of every net from the base route's guides
 # did not converge (run signoff-7). See route_all_global in flow/common/eco.tcl.
+# The ECO repairs on the base route's extraction and then routes every net again, which moved
+# the SRAM inputs' hold by up to 0.1 ns: sign-off read -0.070 ns at u_sram3's address in run
+# signoff-8 after a repair to 0.03 ns, so the top's ECO repairs hold to 0.12 ns.
+TOP_ECO_HOLD_MARGIN = 0.12
 TOP_ROUTE_HOOKS = flow/sfd_top/global_route_settings.tcl flow/sfd_top/post_global_route.tcl \
   flow/sfd_top/pre_detail_route.tcl
 
@@ -175,7 +179,7 @@ top-eco: top-finish
 
 $(TOP_ECO)/eco.done: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS) $(TOP_ROUTE_HOOKS) flow/sfd_top/unique_names.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfd_top/unique_names.tcl RUN_LOG_NAME_STEM=6_0_unique_names
-	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO),signoff/sfd_top.toml,sfd_top,$(TOP_ORFS) FLOW_VARIANT=eco ECO_ROUTE_ALL=1)
+	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO),signoff/sfd_top.toml,sfd_top,$(TOP_ORFS) FLOW_VARIANT=eco ECO_ROUTE_ALL=1 HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN))
 
 top-clean:
 	$(TOP_ORFS) clean_all
