@@ -66,6 +66,45 @@ proc clear_topmetal2 {net x1 y1 x2 y2 clearance} {
       }
     }
   }
+
+  # TopMetal1 left floating
+  # A core strap's stub in the channel at the die edge lies wholly under a spur over a partition and
+  # hung on the cut strap alone, so it is removed rather than left unconnected.
+  set topmetal1 [[ord::get_db_tech] findLayer TopMetal1]
+  foreach box [supply_wires $net $topmetal1] {
+    if {[$box xMin] < $x1 || [$box xMax] > $x2 || [$box yMin] < $y1 || [$box yMax] > $y2} {
+      continue
+    }
+    set joined 0
+    foreach swire [$net getSWires] {
+      foreach other [$swire getWires] {
+        if {$other eq $box} {
+          continue
+        }
+        if {[$other isVia]} {
+          set via [$other getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$other getTechVia]
+          }
+          if {[$via getTopLayer] != $topmetal1 && [$via getBottomLayer] != $topmetal1} {
+            continue
+          }
+        } elseif {[$other getTechLayer] != $topmetal1} {
+          continue
+        }
+        if {[$other xMax] >= [$box xMin] && [$other xMin] <= [$box xMax] && [$other yMax] >= [$box yMin] && [$other yMin] <= [$box yMax]} {
+          set joined 1
+          break
+        }
+      }
+      if {$joined} {
+        break
+      }
+    }
+    if {!$joined} {
+      odb::dbSBox_destroy $box
+    }
+  }
 }
 
 # TopVia2 array filling a region, 0.9 um cuts on the 1.96 um pitch of the kit's via rule
@@ -103,26 +142,59 @@ proc add_topvia2 {swire x1 y1 x2 y2} {
   odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
 }
 
-# Tap columns over the FFT SRAMs at each edge, in the middles of five equal parts of their span
+# Tap columns in the middles of five equal parts of the partitions' span
+# The middle column stands over the FFT SRAMs and two stand over each partition. With all five over
+# the SRAMs, the far partitions drew their current along about 1 mm of TopMetal2 straps, and the
+# drop on VSS at the full-rate sweep was 1.0041% (run signoff-8).
+set span_west [$die xMax]
+set span_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(FLOORPLAN_PARTITION_MASTER)} {
+    set span_west [expr {min($span_west, [[$inst getBBox] xMin])}]
+    set span_east [expr {max($span_east, [[$inst getBBox] xMax])}]
+  }
+}
+set step [expr {($span_east - $span_west) / $taps_per_edge}]
+if {$step < 2 * ($column_offset + $spur_width / 2 + $clearance)} {
+  error "the partitions span [expr {($span_east - $span_west) / double($dbu)}] um, too little for $taps_per_edge taps"
+}
+
+# Columns on the manufacturing grid
+# Spaced over the SRAMs' span, the spurs of run signoff-8 stood a few nm off it, and DRC flagged
+# their TopMetal2, pins and TopVia2 arrays as off-grid.
+set grid [$tech getManufacturingGrid]
+if {$grid <= 0} {
+  error "the technology LEF gives no manufacturing grid"
+}
+set tap_columns {}
+for {set i 0} {$i < $taps_per_edge} {incr i} {
+  lappend tap_columns [expr {($span_west + $step / 2 + $i * $step) / $grid * $grid}]
+}
+
+# Each column over a partition or the FFT SRAMs
 # A spur cuts every strap of the other rail that it crosses, and the pieces between two spurs
-# reach the rest of the grid only through TopMetal1. Over an R0 SRAM at the edge, which is
-# shallower than the spurs, the SRAM's own grid joins those pieces, and the pieces at its ends run
-# on into the strips beside it. Columns in the strips left the VDD over the north SRAM joined to
-# its own taps alone, and columns on the R0 pair's shared edges came 64 um apart, where a VDD pin
-# overlapped the VSS spur beside it.
+# reach the rest of the grid only through TopMetal1. Over a partition its TopMetal1 pins join those
+# pieces, and over an R0 SRAM at the edge, which is shallower than the spurs, the SRAM's own grid
+# does. A column in a strip beside the SRAMs left the VDD over the north SRAM joined to its own taps
+# alone, so both spurs of a column and their clearance must lie over one partition or the SRAMs.
 set sram_halo [expr {round($::env(FLOORPLAN_SRAM_HALO) * $dbu)}]
+set half_band [expr {$column_offset + $spur_width / 2 + $clearance}]
 foreach edge {north south} {
-  set span_west [$die xMax]
-  set span_east 0
+  set sram_west [$die xMax]
+  set sram_east 0
   set inner_edge [expr {$edge eq "north" ? [$die yMax] : [$die yMin]}]
+  set allowed {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {($edge eq "north") != ([$box yMin] + [$box yMax] > 2 * [$die yCenter])} {
       continue
     }
-    set box [$inst getBBox]
-    if {($edge eq "north") == ([$box yMin] + [$box yMax] > 2 * [$die yCenter])} {
-      set span_west [expr {min($span_west, [$box xMin])}]
-      set span_east [expr {max($span_east, [$box xMax])}]
+    if {$master eq $::env(FLOORPLAN_PARTITION_MASTER)} {
+      lappend allowed [list [$box xMin] [$box xMax]]
+    } elseif {$master eq $::env(SRAM_MASTER)} {
+      set sram_west [expr {min($sram_west, [$box xMin])}]
+      set sram_east [expr {max($sram_east, [$box xMax])}]
       if {$edge eq "north"} {
         set inner_edge [expr {min($inner_edge, [$box yMin])}]
       } else {
@@ -130,19 +202,24 @@ foreach edge {north south} {
       }
     }
   }
+  lappend allowed [list $sram_west $sram_east]
   if {$edge eq "north"} {
     set reach($edge) [expr {$inner_edge - $sram_halo}]
   } else {
     set reach($edge) [expr {$inner_edge + $sram_halo}]
   }
-  set step [expr {($span_east - $span_west) / $taps_per_edge}]
-  if {$step < 2 * $column_offset + $spur_width + 2 * $clearance} {
-    error "the FFT SRAMs at the $edge edge span [expr {($span_east - $span_west) / $dbu}] um, too little for $taps_per_edge taps"
+  foreach column $tap_columns {
+    set inside 0
+    foreach range $allowed {
+      if {$column - $half_band >= [lindex $range 0] && $column + $half_band <= [lindex $range 1]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      error "the tap column at [expr {$column / double($dbu)}] um lies over neither a partition nor the FFT SRAMs at the $edge edge"
+    }
   }
-  set columns($edge) {}
-  for {set i 0} {$i < $taps_per_edge} {incr i} {
-    lappend columns($edge) [expr {$span_west + $step / 2 + $i * $step}]
-  }
+  set columns($edge) $tap_columns
 }
 
 foreach net_name {VDD VSS} other_name {VSS VDD} side {-1 1} {
