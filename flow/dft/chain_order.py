@@ -353,6 +353,131 @@ def improve(order, head, tail, longest_move=3, passes=50):
     return points[1:-1]
 
 
+def distance(a, b):
+    return abs(a["x"] - b["x"]) + abs(a["y"] - b["y"])
+
+
+def path_length(points):
+    return sum(distance(a, b) for a, b in zip(points, points[1:]))
+
+
+def best_insertion(points, run):
+    """Cheapest place for a run of registers in a chain, either way round."""
+    best = None
+    for position in range(len(points) - 1):
+        u, v = points[position], points[position + 1]
+        forward = distance(u, run[0]) + distance(run[-1], v) - distance(u, v)
+        backward = distance(u, run[-1]) + distance(run[0], v) - distance(u, v)
+        cost = min(forward, backward)
+        if best is None or cost < best[0]:
+            best = (cost, position, backward < forward)
+    return best
+
+
+def trade_runs(orders, chains, longest_run=40, least_gain=30.0, cell=60.0, rounds=20):
+    """Runs of registers handed between chains, with every chain keeping its length.
+
+    Column chains each pay for their own detours, such as a visit to a sparse row past a
+    macro that the next column also makes. A run whose removal saves at least least_gain
+    goes to the nearby chain where it costs least, and that chain gives back as many single
+    registers, those cheapest to take over. The trade is kept only when the two chains get
+    shorter together. Returns the indices of the chains that changed."""
+    ends = {chain["index"]: ({"x": chain["head"][0], "y": chain["head"][1], "name": None},
+                             {"x": chain["out"][0], "y": chain["out"][1], "name": None}) for chain in chains}
+
+    def path(index):
+        head, out = ends[index]
+        return [head] + orders[index] + [out]
+
+    def key(point):
+        return int(point["x"] // cell), int(point["y"] // cell)
+
+    def owners():
+        grid = {}
+        for index in sorted(orders):
+            for point in path(index):
+                grid.setdefault(key(point), set()).add(index)
+        return grid
+
+    def insert(index, run):
+        _, position, reverse = best_insertion(path(index), run)
+        orders[index] = orders[index][:position] + (run[::-1] if reverse else run) + orders[index][position:]
+
+    changed = set()
+    for _ in range(rounds):
+        moved = 0
+        grid = owners()
+        for donor in sorted(orders):
+            start = 0
+            while start < len(orders[donor]):
+                points = path(donor)
+                i = start + 1
+                best = None
+                for size in range(1, longest_run + 1):
+                    j = i + size - 1
+                    # The partition pin stays in its own chain
+                    if j >= len(points) - 1 or points[j]["name"] is None:
+                        break
+                    gain = distance(points[i - 1], points[i]) + distance(points[j], points[j + 1]) - \
+                        distance(points[i - 1], points[j + 1])
+                    if gain < least_gain:
+                        continue
+                    run = points[i:j + 1]
+                    receivers = set()
+                    for end in (run[0], run[-1]):
+                        column, row = key(end)
+                        for dx in (-1, 0, 1):
+                            for dy in (-1, 0, 1):
+                                receivers |= grid.get((column + dx, row + dy), set())
+                    receivers.discard(donor)
+                    for receiver in sorted(receivers):
+                        cost = best_insertion(path(receiver), run)[0]
+                        if cost < gain - 1e-6 and (best is None or gain - cost > best[0]):
+                            best = (gain - cost, size, receiver)
+                if best is None:
+                    start += 1
+                    continue
+
+                # Run over, then as many single registers back
+                _, size, receiver = best
+                saved = {donor: list(orders[donor]), receiver: list(orders[receiver])}
+                before = path_length(path(donor)) + path_length(path(receiver))
+                run = orders[donor][start:start + size]
+                orders[donor] = orders[donor][:start] + orders[donor][start + size:]
+                insert(receiver, run)
+                taken = {id(flop) for flop in run}
+                reach = 6 * cell
+                for _ in range(size):
+                    receiver_points = path(receiver)
+                    donor_points = path(donor)
+                    choice = None
+                    for position in range(1, len(receiver_points) - 1):
+                        flop = receiver_points[position]
+                        if flop["name"] is None or id(flop) in taken:
+                            continue
+                        if distance(flop, run[0]) > reach and distance(flop, run[-1]) > reach:
+                            continue
+                        previous, following = receiver_points[position - 1], receiver_points[position + 1]
+                        removal = distance(previous, flop) + distance(flop, following) - distance(previous, following)
+                        cost = best_insertion(donor_points, [flop])[0] - removal
+                        if choice is None or cost < choice[0]:
+                            choice = (cost, position - 1)
+                    if choice is None:
+                        break
+                    insert(donor, [orders[receiver].pop(choice[1])])
+                after = path_length(path(donor)) + path_length(path(receiver))
+                if len(orders[donor]) != len(saved[donor]) or after > before - 1e-6:
+                    orders.update(saved)
+                    start += 1
+                    continue
+                moved += 1
+                changed |= {donor, receiver}
+                grid = owners()
+        if not moved:
+            break
+    return changed
+
+
 def place_first_stages(orders):
     """Put each synchronizer's first stage right before its own second stage.
 
@@ -430,6 +555,14 @@ def main():
     search = improve if partition_report is not None else shorten
     for chain in chains:
         orders[chain["index"]] = search(orders[chain["index"]], chain["head"], chain["out"])
+
+    # Trades between the top's chains, each followed by the search again on the chains it changed
+    if partition_report is not None:
+        for _ in range(2):
+            changed = trade_runs(orders, chains)
+            for chain in chains:
+                if chain["index"] in changed:
+                    orders[chain["index"]] = improve(orders[chain["index"]], chain["head"], chain["out"])
     place_first_stages(orders)
 
     report_chains = []
