@@ -716,24 +716,25 @@ run that covers the fix.
        stalled near 9,800 violations, where the base route of the same
        placement had ended with none.
      - high
-     - Open. Two causes found and fixed in ``eco.tcl``: the routed top, read
+     - Fixed. Two causes found first in ``eco.tcl``: the routed top, read
        again, breaks the clock tree's non-default rules at its own tree cells'
-       pins (1,857 spacing violations on a database whose route ended with
-       none), so the stage takes those rules off before its route; and 58
-       cells resized in place kept their old wires, so a net's pins are now
-       compared with their masters. The stall itself came from routing again
-       in the session whose first route had stopped on DRT-1231: the same
-       whole-top route in a session of its own came to 1,051 violations at its
-       4th pass and 393 at its 6th, as the base route did. The stage now stops
-       on that error, and the top's ECO routes every net from its guides in
-       its first route (``ECO_ROUTE_ALL``); that route was at 8 violations at
-       its 53rd pass when work stopped. Open until the stage ends clean and the
-       top signs off. In run ``signoff-7`` the stage's whole-top route on a top
-       whose base route had ended clean at its 8th pass still had 22
-       violations after 43 passes, and was stopped; the flow's detailed-route
-       step was read and passes no platform argument that the ECO's route
-       lacks.
-     - Runs ``signoff-5``, ``top-eco-1``, ``signoff-7``
+       pins, and 58 cells resized in place kept their old wires. A second route
+       in the session whose first route had stopped on DRT-1231 stalled, so the
+       stage stops on that error. The slow tail came from the guides: routed
+       again from the base route's guides, with new guides only for the changed
+       nets, the top kept 22 violations after 43 passes (``signoff-7``), and a
+       probe on the same layout that routed only the changed nets and those at
+       macro pins kept 35 after 27 passes, all Metal4, Metal5 and TopMetal1
+       shorts over ``u_ifft/u_sram0`` on crossing nets that the ECO had
+       changed. The incremental global route of a session that did not make
+       the first route gave those nets guides where the kept nets already
+       filled the tracks. The top's ECO now takes every wire up and runs the
+       flow's own sequence again (pin access, a global route of every net with
+       the flow's arguments, the antenna repair at global route and the
+       overflow guard), keeping the tree's rules. In run ``signoff-8`` that
+       route ended with no violation at its 6th pass, and the stage took 48
+       minutes with two antenna rounds.
+     - Runs ``signoff-5``, ``top-eco-1``, ``signoff-7``, ``signoff-8``
    * - P28
      - The release 1.1 top's north ports were spread over the whole north edge
        of the spine, and 127 of the 156 stood over the north FFT SRAM, 3.78 um
@@ -751,6 +752,65 @@ run that covers the fix.
        of run ``signoff-7``, on the same partition as ``signoff-6``, ended with
        no violation at its 8th pass, after 32 minutes.
      - Run ``signoff-7``, detailed route of the top
+   * - P29
+     - Sign-off's RTL check of the release 1.1 top found 16 registers whose next
+       states differ from the RTL (``u_ifft.u_twiddle.twiddle_real``). Synthesis
+       had moved the cosine index register of ``ifft_twiddle`` behind its table,
+       as 15 ``cosine_value`` registers, so the netlist's registers hold other
+       values than the RTL's for a cycle after power-up. The release 1.0 netlist
+       has the same structure.
+     - high
+     - Fixed in the RTL, not yet signed off. ``ifft_twiddle`` registers the
+       table's output itself, with the sign a cycle later, so the latency is
+       unchanged. A trial synthesis of the unit keeps every RTL register name;
+       the FFT unit bench, the top bench, coverage and mutants pass.
+     - Run ``signoff-8`` (``rtl``); the next sign-off run of the top
+   * - P30
+     - Hold at the register bus inputs in the scan modes: -0.344 ns at slow from
+       ``s_axil_bready`` to ``u_regs/s_axil_bvalid``, 37 to 40 endpoints. The scan
+       modes time these inputs against clk's mean arrival, while the flow timed
+       them only against ``axil_clk``, whose gated branch arrives about 1.1 ns
+       later. The gate drives 238 fF over two long branches, with a 1.5 ns
+       slew, which widens the gap.
+     - high
+     - Fixed in the flow's constraints, not yet signed off: in the flow mode
+       these inputs get a second hold reference at clk's mean arrival, so every
+       hold repair sees the scan modes' case. The gate's load is left as it is
+       and noted here.
+     - Run ``signoff-8`` (``slack``); the next sign-off run of the top
+   * - P31
+     - Hold at the FFT SRAMs' inputs after the ECO stage: -0.070 ns at fast at
+       ``u_sram3``'s address and -0.016 ns at ``u_sram0``'s, with many SRAM inputs
+       at a few picoseconds. The ECO repaired hold to 0.03 ns on the base
+       route's extraction and then routed every net again (P27).
+     - high
+     - The top's ECO repairs hold to 0.12 ns (``TOP_ECO_HOLD_MARGIN``). Not yet
+       signed off.
+     - Run ``signoff-8`` (``slack``, flat timing); the next sign-off run
+   * - P32
+     - Scan wiring is 5.52% of the top's routed signal wiring (5.38% before the
+       ECO stage), against the target of 5%. The placed estimate of the
+       chains had been 4.34% (``top-place-4``), and the routed wires take about
+       1.18 times the estimate. About 20 mm of the 188 mm runs between the
+       ports and the first register row and cannot be shortened by the order.
+     - medium
+     - Open. The order now trades runs of registers between neighbouring
+       chains, 6.4% shorter on the placement of ``signoff-8``, which alone is
+       not expected to reach 5%. A chain partition by region around each chain's
+       route is the next step.
+     - ``scripts/check_chains.py``, run ``signoff-8``
+   * - P33
+     - Static drop at the full-rate sweep was 1.0041% on VSS against 1.0%, and
+       0.979 to 0.9998% on the other rail and workload, worst in the far
+       partitions. Every supply tap stood over the FFT SRAM pairs in the
+       middle of the die. The taps' TopMetal2, pins and TopVia2 arrays also stood
+       a few nanometres off the 5 nm grid, and sign-off DRC failed on them.
+     - high
+     - Fixed, not yet signed off: the five columns an edge stand in the middles
+       of five equal parts of the partitions' span, on the manufacturing grid.
+       On the routed layout of ``signoff-8`` with only the taps rebuilt, the
+       drop is 0.616 to 0.729% on both rails and workloads.
+     - Run ``signoff-8`` (workload drop, ``drc``); a trial of the taps alone
 
 Review of the area recovery (release 1.1)
 -----------------------------------------

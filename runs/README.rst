@@ -79,6 +79,10 @@ signoff-7           both        make signoff     +0.054    0       +0.031       
                                 (release 1.1),   (chan)            (chan)          route     base    ECO route at 22
                                 stopped in the                                               route   after 43 passes
                                 top's ECO stage
+signoff-8           both        make signoff     +0.048    0       -0.344          0 first   0 top   sfd_chan SIGNOFF
+                                (release 1.1),   (top)             (top, scan      route     ECO     PASS; top FAIL: rtl,
+                                every stage,                       modes)                    route,  DRC, hold; scan
+                                2 h 31 min                                                   pass 6  5.52%, drop 1.0041%
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -105,7 +109,9 @@ outlines, whose timing is judged later. top-eco-1 reports the ECO's setup after 
 repairs and the detailed router's violations at the last pass of its ECO stage with
 ``ECO_ROUTE_ALL`` (7,407 at pass 23 before that change). signoff-6 reports the
 partition's sign-off and the top's first global route and detailed route, and signoff-7
-the same with the north ports of finding P28. The sign-off command's
+the same with the north ports of finding P28. signoff-8 reports the top's full sign-off
+of its ECO variant, with its ECO stage routing every net from a new global route
+(P27). The sign-off command's
 main figures of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,
@@ -115,4 +121,4 @@ Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-rout
 release 1.1 ``area-study-1.rst``, ``top-grt-1.rst``, ``chan-place-3.rst`` (with
 chan-place-2), ``top-place-3.rst`` (with top-place-2), ``chan-route-4.rst``,
 ``top-place-4.rst``, ``top-grt-2.rst``, ``chan-route-5.rst``, ``signoff-5.rst``,
-``top-eco-1.rst``, ``signoff-6.rst`` and ``signoff-7.rst``. Pictures of each level are in ``pictures/``.
+``top-eco-1.rst``, ``signoff-6.rst``, ``signoff-7.rst`` and ``signoff-8.rst``. Pictures of each level are in ``pictures/``.

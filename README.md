@@ -9,32 +9,32 @@ inverse FFT and streamed on AXI4-Stream. The block is four hardened channel
 partitions (`sfd_chan`) around a spine (`sfd_top`) with 20 SRAMs, scan and memory
 BIST.
 
-![sfd_top, routed](runs/pictures/sfd_top_routed_small.png)
+![sfd_top, routed](runs/pictures/sfd_top_release_1_1_small.png)
 
-The routed top with its four partitions, two on each side of the spine, and the
-four FFT SRAMs in the spine, after its ECO stage (runs `signoff-2` and `signoff-3`, whose layouts are the same).
+The routed top of release 1.1 after its ECO stage (run `signoff-8`, not signed off),
+with its four partitions, two on each side of the spine, and the four FFT SRAMs at the
+spine's north and south edges. Release 1.0's routed top is in
+`runs/pictures/sfd_top_routed.png` (runs `signoff-2` and `signoff-3`).
 
 ## Status
 
 Release 1.0 is signed off. Release 1.1, which main now builds, is signed off at the
 partition and open at the top. Release 1.1 recovers area by microarchitecture and
-synthesis (see Release below). A `make signoff` from a clean checkout of release 1.1
-(run `signoff-6`, commit `d9a8caf`) signed the partition off again, with SIGNOFF PASS
-(29 checks) and `signoff run --release` (30 checks), in a partition phase of 18
-minutes, and its partition is the first built with the ECO stage of run `top-eco-1`.
-The top's detailed route of that run ended after 2 hours with 36 violations, all over
-the north FFT SRAM on the nets of the north ports, 127 of which stood over it (finding
-P28), and the run was stopped before the top's ECO stage (`runs/signoff-6.rst`). The
-north ports now enter over the strips beside the north SRAM pair. A new `make signoff`
-from a clean checkout of commit `c7c738f` (run `signoff-7`, resumed at `ca2f130` after
-a guard on the global route's overflow report stopped it) built the same partition
-again, byte for byte, and routed the top with no violation at the 8th pass of its
-detailed route, in 32 minutes (P28 fixed). Its top's ECO stage, which routes every net
-again from its guides (finding P27), still had 22 violations after 43 passes, 1 h 40
-min in, with passes of seven minutes, and the run was stopped there
-(`runs/signoff-7.rst`). So the top of release 1.1 is not signed off: its ECO stage, its
-sign-off, checks, drop, hand-off, flat timing and `--release`, and the wall time
-against 4 h 30 min stay open. Release 1.0 is
+synthesis (see Release below). The first `make signoff` of release 1.1 that ran
+through every stage (run `signoff-8`, from a clean checkout of `a0035b4`, brought to
+`58f07f3` before the top's ECO stage) took 2 h 31 min, against 5 h 13 min for release
+1.0 (`runs/signoff-8.rst`). Its partition repeats runs `signoff-6` and `signoff-7` byte
+for byte and signs off (SIGNOFF PASS, 29 checks, and `--release`, 30 checks). Its top's
+ECO stage now routes every net from a new global route and ended clean at its 6th pass
+in 48 minutes (finding P27 fixed). The top's sign-off failed on three checks: the RTL
+check (twiddle registers that synthesis had moved behind their table, P29), hold
+(-0.344 ns at the register bus inputs in the scan modes, P30, and -0.070 ns at an FFT
+SRAM's address, P31) and DRC (supply taps off the 5 nm grid, P33). The project's checks
+failed on the scan wiring share (5.52% against 5%, P32) and on the drop of the
+full-rate sweep (1.0041% against 1.0%, P33). The fixes of P29, P30, P31 and P33 and a
+shorter scan order are committed, and a run of the top with them had not ended when
+this was written. So the top of release 1.1 is not signed off. The strict antenna
+probe found no violation in the release 1.1 top. Release 1.0 is
 rebuilt by checking out commit `9741440` and running `make signoff`. The rest of this
 section and the targets table give release 1.0's figures.
 
@@ -76,7 +76,8 @@ against 200 that the kit's own deck passes (finding P6).
 (`doc/design_review.rst`) lists the findings of the routing and closure passes as P1
 to P23. Figures below come from the runs named in the table, recorded in `runs/`;
 the sign-off command's main figures of each level's last recorded run are in
-`runs/signoff.csv`.
+`runs/signoff.csv`, which now holds those of run `signoff-8` (release 1.1, top not
+signed off).
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -164,23 +165,23 @@ the first synthesis left in (run `area-study-1`):
 | Partition scan wiring, routed | 1.83% | 2.51% | signoff-5 |
 | Die | 3,561.12 x 2,373.84 um (8.45 mm2) | 3,339.84 x 2,226.42 um (7.436 mm2), R0 FFT pairs | top-place-3, signoff-5 |
 | Top scan wiring share (under 5%) | 4.50% placed, 4.60% routed | 4.58% placed (5.37% before the U-shaped chains) | top-place-4, signoff-5 |
-| Top detailed route, 12 threads | 1 h 28 min | 32 min (45 min in `signoff-5`, 2 h 02 min with 36 left in `signoff-6` before finding P28) | signoff-3, signoff-7 |
+| Top detailed route, 12 threads | 1 h 28 min | 28 min (32 min in `signoff-7`, 2 h 02 min with 36 left in `signoff-6` before finding P28) | signoff-3, signoff-8 |
 | Sweep at the shortest dwell (limit 197,000) | 196,666 cycles | 196,725 cycles | bench `+test=workload` |
 | Profile (limit 3,000) | 2,236 cycles | 2,236 cycles | bench `+test=workload` |
-| Top setup, hold, power, drop, routed utilization and scan wiring | see the targets table | not yet measured | -- |
-| `make signoff` wall time | 5 h 13 min (`signoff-3`), 7 h 07 min on a second machine (`signoff-4`) | not yet measured from a clean checkout | -- |
+| Top setup, hold, power, drop (not signed off) | see the targets table | setup +0.048 ns, hold -0.344 ns (scan modes) and -0.070 ns (func, fast), 504.1 mW, drop 0.99% (BIST) and 1.0041% (sweep, VSS) | signoff-8 |
+| Top routed utilization and scan wiring | 54.7%, 4.60% | 54.1%, 5.52% (over the 5% target, P32) | signoff-8 |
+| `make signoff` wall time | 5 h 13 min (`signoff-3`), 7 h 07 min on a second machine (`signoff-4`) | 2 h 31 min, top not signed off | signoff-8 |
 
 The partition's scan wiring share rose because the recovery took out logic and its
 wiring but kept most chained flip-flops (1,761 against 2,078), and it stays far under
 5%.
 
-Open in release 1.1: the top's ECO stage with the whole-top route (finding P27), and
-with it the top's sign-off, checks, drop, hand-off and flat timing; the clean `make
-signoff` within 4 h 30 min on the machine of `signoff-3` (run `signoff-7` stopped in
-the top's ECO stage);
-`signoff run --release` at the top; the integration notes' timing and power figures;
-and the antenna margin in the ECO stage (finding P6). The review table lists the
-findings of this build as P24 to P28 and A1 to A5.
+Open in release 1.1: the top's sign-off with the fixes of findings P29 to P31 and
+P33, the scan wiring share of the top (P32, 5.52% routed in `signoff-8`, whose fix so
+far shortens the placed chains by 6.4%), `signoff run --release` at the top, the
+integration notes' timing and power figures of the top, and one clean `make signoff`
+at the final commit. The review table lists the findings of this build as P24 to P33
+and A1 to A5.
 
 ## Verification
 
