@@ -169,6 +169,8 @@ the first synthesis left in (run `area-study-1`):
 | Sweep at the shortest dwell (limit 197,000) | 196,666 cycles | 196,725 cycles | bench `+test=workload` |
 | Profile (limit 3,000) | 2,236 cycles | 2,236 cycles | bench `+test=workload` |
 | Top setup, hold, power, drop (not signed off) | see the targets table | setup +0.048 ns, hold -0.344 ns (scan modes) and -0.070 ns (func, fast), 504.1 mW, drop 0.99% (BIST) and 1.0041% (sweep, VSS) | signoff-8 |
+| Top placed cells and cell area | 80,653, 1,148,170 um2 | 60,958, 974,068 um2 | signoff-8 |
+| Flat timing of both levels, setup at slow and hold at fast | +0.076 ns, +0.037 ns | +0.048 ns, -0.070 ns (P31) | signoff-8 |
 | Top routed utilization and scan wiring | 54.7%, 4.60% | 54.1%, 5.52% (over the 5% target, P32) | signoff-8 |
 | `make signoff` wall time | 5 h 13 min (`signoff-3`), 7 h 07 min on a second machine (`signoff-4`) | 2 h 31 min, top not signed off | signoff-8 |
 
