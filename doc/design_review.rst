@@ -776,7 +776,7 @@ run that covers the fix.
      - Fixed in the flow's constraints, not yet signed off: in the flow mode
        these inputs get a second hold reference at clk's mean arrival, so every
        hold repair sees the scan modes' case. The gate's load is left as it is
-       and noted here.
+       and noted here. That form crashes the ECO stage (P34), so P30 stays open.
      - Run ``signoff-8`` (``slack``); the next sign-off run of the top
    * - P31
      - Hold at the FFT SRAMs' inputs after the ECO stage: -0.070 ns at fast at
@@ -811,6 +811,16 @@ run that covers the fix.
        On the routed layout of ``signoff-8`` with only the taps rebuilt, the
        drop is 0.616 to 0.729% on both rails and workloads.
      - Run ``signoff-8`` (workload drop, ``drc``); a trial of the taps alone
+   * - P34
+     - With P30's fix, the top's ECO stage crashes in OpenSTA (ORD-2018, signal
+       6) as soon as it times. The stage reads the SDC that the flow wrote and
+       then the project's SDC again, and the written SDC now holds two input
+       delays with different reference pins on each register bus input. Read
+       once, either SDC times without error.
+     - high
+     - Open. P30 needs another form, for example a hold margin on those inputs
+       in the flow mode, or an ECO stage that reads the project's SDC alone.
+     - Run ``signoff-9``, and a plain session on its ECO input
 
 Review of the area recovery (release 1.1)
 -----------------------------------------
