@@ -179,7 +179,7 @@ top-eco: top-finish
 
 $(TOP_ECO)/eco.done: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS) $(TOP_ROUTE_HOOKS) flow/sfd_top/unique_names.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfd_top/unique_names.tcl RUN_LOG_NAME_STEM=6_0_unique_names
-	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO),signoff/sfd_top.toml,sfd_top,$(TOP_ORFS) FLOW_VARIANT=eco ECO_ROUTE_ALL=1 HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO),signoff/sfd_top.toml,sfd_top,$(TOP_ORFS) FLOW_VARIANT=eco ECO_ROUTE_ALL=1 ECO_WRITTEN_SDC_ONLY=1 HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN))
 
 top-clean:
 	$(TOP_ORFS) clean_all

@@ -5,7 +5,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 set ::clock_tree_built 1
-read_sdc $::env(SFD_SDC)
+# The top keeps the SDC that its flow wrote. Its register bus inputs have input delays against
+# two reference pins, and reading the project's SDC over them crashed OpenSTA (run signoff-9).
+if {!([info exists ::env(ECO_WRITTEN_SDC_ONLY)] && $::env(ECO_WRITTEN_SDC_ONLY))} {
+  read_sdc $::env(SFD_SDC)
+}
 set_propagated_clock [all_clocks]
 
 # Sign-off parasitics, one file a corner
