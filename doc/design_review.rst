@@ -784,8 +784,8 @@ run that covers the fix.
        at a few picoseconds. The ECO repaired hold to 0.03 ns on the base
        route's extraction and then routed every net again (P27).
      - high
-     - The top's ECO repairs hold to 0.12 ns (``TOP_ECO_HOLD_MARGIN``). Not yet
-       signed off.
+     - The top's ECO repairs hold to 0.12 ns (``TOP_ECO_HOLD_MARGIN``). That repair
+       stalled in ``signoff-9`` (P35), so P31 stays open.
      - Run ``signoff-8`` (``slack``, flat timing); the next sign-off run
    * - P32
      - Scan wiring is 5.52% of the top's routed signal wiring (5.38% before the
@@ -821,6 +821,17 @@ run that covers the fix.
      - Open. P30 needs another form, for example a hold margin on those inputs
        in the flow mode, or an ECO stage that reads the project's SDC alone.
      - Run ``signoff-9``, and a plain session on its ECO input
+   * - P35
+     - The ECO's hold repair to 0.12 ns stalls: in run ``signoff-9`` it found 514
+       endpoints and kept one buffer after 220 iterations, held at -0.774 ns by
+       the window registers' scan inputs of ``u_regs``. Those paths belong to the
+       divided register bus clock, which the flow times with both corners loaded
+       and sign-off, one corner at a time, finds met. The SRAM inputs behind them
+       (P31) got no repair.
+     - high
+     - Open. The ECO must repair hold without those endpoints or one corner at a
+       time.
+     - Run ``signoff-9``, ECO log
 
 Review of the area recovery (release 1.1)
 -----------------------------------------

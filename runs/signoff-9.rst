@@ -38,3 +38,13 @@ the register bus against clk (finding P30's fix, commit ``3568439``), nor with t
 delays read once. The ECO stage reads the project's SDC over the written one, so the
 fix of P30 has to take another form (finding P34). Nothing after the ECO stage ran
 in this session, and the top is not signed off.
+
+With commit ``ffc0f31`` the top's ECO stage keeps the SDC that the flow wrote, and it
+was started again at 04:47 UTC (``make top-eco`` in the same copy). It timed without a
+crash and read -0.543 ns of setup and -0.780 ns of hold. The setup repair ended at
++0.324 ns. The hold repair, now to 0.12 ns, found 514 endpoints and ended with one
+buffer inserted after 220 iterations. It stalled on the window registers' scan inputs
+in ``u_regs`` at -0.774 ns, which the flow times with both corners loaded and
+sign-off does not see. So the SRAM inputs of finding P31 got no repair in that
+attempt (P35). Its route of every net had started when this was written, and the
+session ended before its sign-off.

@@ -35,8 +35,10 @@ full-rate sweep (1.0041% against 1.0%, P33). The fixes of P29, P30, P31 and P33 
 shorter scan order are committed. A run of the top with them (`signoff-9`) routed
 clean with the new supply taps and a placed scan share of 4.42% (4.63% before), and
 its ECO stage then stopped on an OpenSTA crash that the new register bus input delays
-cause when the stage reads the project's SDC over the written one (P34). So the top
-of release 1.1 is not signed off. The strict antenna
+cause when the stage reads the project's SDC over the written one (P34). Started
+again with the written SDC alone, the stage timed, but its hold repair stalled on the
+two-corner window paths of the register file and repaired no SRAM input (P35). So the
+top of release 1.1 is not signed off. The strict antenna
 probe found no violation in the release 1.1 top. Release 1.0 is
 rebuilt by checking out commit `9741440` and running `make signoff`. The rest of this
 section and the targets table give release 1.0's figures.
@@ -181,11 +183,11 @@ The partition's scan wiring share rose because the recovery took out logic and i
 wiring but kept most chained flip-flops (1,761 against 2,078), and it stays far under
 5%.
 
-Open in release 1.1: another form of P30's fix (P34), the top's sign-off with the
+Open in release 1.1: the ECO's hold repair (P35), the top's sign-off with the
 fixes of findings P29 to P31 and P33, the scan wiring share of the top (P32, 5.52% routed in `signoff-8`, whose fix so
 far shortens the placed chains by 6.4%), `signoff run --release` at the top, the
 integration notes' timing and power figures of the top, and one clean `make signoff`
-at the final commit. The review table lists the findings of this build as P24 to P34
+at the final commit. The review table lists the findings of this build as P24 to P35
 and A1 to A5.
 
 ## Verification
