@@ -818,8 +818,9 @@ run that covers the fix.
        delays with different reference pins on each register bus input. Read
        once, either SDC times without error.
      - high
-     - Open. P30 needs another form, for example a hold margin on those inputs
-       in the flow mode, or an ECO stage that reads the project's SDC alone.
+     - Fixed: the top's ECO stage keeps the SDC that the flow wrote and does not
+       read the project's SDC over it (``ECO_WRITTEN_SDC_ONLY``). In the second
+       ECO attempt of ``signoff-9`` the stage timed without the crash.
      - Run ``signoff-9``, and a plain session on its ECO input
    * - P35
      - The ECO's hold repair to 0.12 ns stalls: in run ``signoff-9`` it found 514
