@@ -776,7 +776,8 @@ run that covers the fix.
      - Fixed in the flow's constraints, not yet signed off: in the flow mode
        these inputs get a second hold reference at clk's mean arrival, so every
        hold repair sees the scan modes' case. The gate's load is left as it is
-       and noted here. That form crashes the ECO stage (P34), so P30 stays open.
+       and noted here. That form crashed the ECO stage until P34's fix. Not yet
+       signed off.
      - Run ``signoff-8`` (``slack``); the next sign-off run of the top
    * - P31
      - Hold at the FFT SRAMs' inputs after the ECO stage: -0.070 ns at fast at
