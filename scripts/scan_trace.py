@@ -5,6 +5,8 @@ import re
 
 import odb
 
+import wire_graph as graphs
+
 
 class TraceError(Exception):
     pass
@@ -137,38 +139,9 @@ def wire_shapes(net):
 
 
 def wire_graph(net):
-    """A net's routed wire as a graph of (layer, x, y) nodes, each mapped to its neighbours and the
-    wire length to them in database units. A segment is split wherever another one or a via ends on it."""
+    """A net's routed wire as a graph of (layer, x, y) nodes (see wire_graph.build)."""
     segments, vias = wire_shapes(net)
-    points = {}
-    for layer, start, end in segments:
-        points.setdefault(layer, set()).update((start, end))
-    for bottom, top in vias:
-        points.setdefault(bottom[0], set()).add(bottom[1:])
-        points.setdefault(top[0], set()).add(top[1:])
-
-    edges = {}
-
-    def connect(first, second, length):
-        edges.setdefault(first, {})
-        edges.setdefault(second, {})
-        edges[first][second] = edges[first].get(second, 0) + length
-        edges[second][first] = edges[second].get(first, 0) + length
-
-    for layer, (x1, y1), (x2, y2) in segments:
-        if x1 == x2:
-            stops = sorted(point for point in points[layer]
-                           if point[0] == x1 and min(y1, y2) <= point[1] <= max(y1, y2))
-        elif y1 == y2:
-            stops = sorted(point for point in points[layer]
-                           if point[1] == y1 and min(x1, x2) <= point[0] <= max(x1, x2))
-        else:
-            stops = [(x1, y1), (x2, y2)]
-        for first, second in zip(stops, stops[1:]):
-            connect((layer,) + first, (layer,) + second, abs(second[0] - first[0]) + abs(second[1] - first[1]))
-    for bottom, top in vias:
-        connect(bottom, top, 0)
-    return edges
+    return graphs.build(segments, vias)
 
 
 def term_shapes(term):
@@ -179,55 +152,28 @@ def term_shapes(term):
             for layer, box in term.getGeometries() if layer is not None]
 
 
-def term_nodes(edges, term):
-    """Nodes of a wire graph that lie on one of the terminal's pin shapes, on its layer."""
-    nodes = set()
-    for layer, x_min, y_min, x_max, y_max in term_shapes(term):
-        for node in edges:
-            if node[0] == layer and x_min <= node[1] <= x_max and y_min <= node[2] <= y_max:
-                nodes.add(node)
-    return nodes
-
-
-def pruned_length(edges, keep):
-    """Length of a wire graph once every branch that leads to none of the kept nodes is cut off."""
-    remaining = {node: dict(neighbours) for node, neighbours in edges.items()}
-    leaves = [node for node, neighbours in remaining.items() if len(neighbours) <= 1 and node not in keep]
-    while leaves:
-        node = leaves.pop()
-        if node not in remaining:
-            continue
-        for neighbour in remaining.pop(node):
-            del remaining[neighbour][node]
-            if len(remaining[neighbour]) <= 1 and neighbour not in keep:
-                leaves.append(neighbour)
-    return sum(length for neighbours in remaining.values() for length in neighbours.values()) / 2
-
-
 def branch_length(block, net, terms):
     """Routed wire of a net that serves only the given terminals, and the net's whole routed wire, in um.
 
     That is the net's length less the tree that still joins its driver and other loads once the
     branches to these terminals are cut. Antenna diodes hold no branch, since they sit where the
-    router protects a pin. Fails if the net is not routed or a pin is not on its wire."""
+    router protects a pin, but their pins conduct. Fails if the net is not routed or a pin is not
+    on its wire."""
     if net.getWire() is None:
         raise TraceError(f"net {net.getName()} has no routed wire")
     edges = wire_graph(net)
-    total = sum(length for neighbours in edges.values() for length in neighbours.values()) / 2
-    named = {(type(term).__name__, term.getId()) for term in terms}
-    keep = set()
+    served = {describe(term) for term in terms}
+    pins = {}
     for term in list(net.getITerms()) + list(net.getBTerms()):
         if isinstance(term, odb.dbITerm) and is_supply(term):
             continue
-        nodes = term_nodes(edges, term)
-        if not nodes:
-            raise TraceError(f"pin {describe(term)} of net {net.getName()} is not on its routed wire")
-        if isinstance(term, odb.dbITerm) and term.getInst().getMaster().getType() == "CORE_ANTENNACELL":
-            continue
-        if (type(term).__name__, term.getId()) not in named:
-            keep |= nodes
-    kept = pruned_length(edges, keep) if keep else 0
-    return microns(block, total - kept), microns(block, total)
+        diode = isinstance(term, odb.dbITerm) and term.getInst().getMaster().getType() == "CORE_ANTENNACELL"
+        pins[describe(term)] = (graphs.nodes_on(edges, term_shapes(term)), not diode)
+    try:
+        branch, total = graphs.branch_length(edges, pins, served)
+    except ValueError as error:
+        raise TraceError(f"{error} of net {net.getName()}")
+    return microns(block, branch), microns(block, total)
 
 
 def microns(block, value):
