@@ -89,6 +89,35 @@ proc dft::port_driver_net {bterm} {
   }
 }
 
+# Buffers between a port and the net that port_load_net or port_driver_net returns, port first
+proc dft::port_buffers {bterm} {
+  set buffers {}
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    while {1} {
+      set loads [$net getITerms]
+      if {[llength $loads] != 1 || ![dft::is_buffer [[lindex $loads 0] getInst]]} {
+        return $buffers
+      }
+      set inst [[lindex $loads 0] getInst]
+      lappend buffers $inst
+      set net [[$inst findITerm X] getNet]
+    }
+  }
+  while {1} {
+    lassign [dft::driver $net] kind term
+    if {$kind ne "pin"} {
+      return $buffers
+    }
+    set inst [$term getInst]
+    if {![dft::is_buffer $inst] || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
+      return $buffers
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 proc dft::center {box} {
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
                [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]

@@ -275,4 +275,21 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
+
+# Port buffers beside their ports. Port buffering placed the buffer of each scan port that fed a
+# partition pin before the stitch beside that pin, up to 1,000 um from the port, and the chain
+# then ran from the port to the buffer and back: 13.9 mm of the 168 mm of routed scan wiring of
+# run signoff-9, on chains 8 to 11. The legalizer moves them onto a row.
+set moved 0
+dict for {index ports} $chain_ports {
+  foreach port $ports {
+    set location [dft::core_point_near [$port getBBox]]
+    foreach buffer [dft::port_buffers $port] {
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
+puts "Scan port buffers moved beside their ports: $moved"
 puts "Scan chain report: $report"
