@@ -18,7 +18,8 @@ help:
 # ---------------------------------------------------------------------------
 # ECO stage: the sign-off command extracts the routed database of the base variant, and
 # flow/common/eco.tcl repairs on those parasitics into the eco variant, which is signed off.
-# Arguments: base results, eco results, sign-off configuration, level, flow command.
+# Arguments: base results, eco results, sign-off configuration, level, flow command, and for a
+# level whose hold is repaired in a session of its own, that session's flow command.
 # The stage ends in eco.done, so a stopped make signoff resumes after it and a new routed
 # database or ECO script runs it again.
 ECO_SCRIPTS = flow/common/eco.tcl flow/common/antenna_repair.tcl
@@ -29,7 +30,8 @@ define eco_stage
 	cp $(1)/6_final.sdc $(2)/6_0_eco_in.sdc
 	cp $(1)/5_route.sdc $(2)/5_route.sdc
 	$(SIGNOFF) run $(3) -D variant=base -j $(SIGNOFF_CORES) --only parasitics --out $(BUILD)/eco_parasitics/$(4)
-	$(5) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_SPEF_DIR=$(BUILD)/eco_parasitics/$(4)/parasitics
+	$(if $(6),$(6) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_hold ECO_PHASE=hold ECO_SPEF_DIR=$(BUILD)/eco_parasitics/$(4)/parasitics)
+	$(5) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(if $(6),ECO_PHASE=after_hold) ECO_SPEF_DIR=$(BUILD)/eco_parasitics/$(4)/parasitics
 	$(5) do-6_final.sdc do-6_report do-gds
 	touch $(2)/eco.done
 endef
@@ -171,6 +173,10 @@ TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/sfd_top/eco
 # the SRAM inputs' hold by up to 0.1 ns: sign-off read -0.070 ns at u_sram3's address in run
 # signoff-8 after a repair to 0.03 ns, so the top's ECO repairs hold to 0.12 ns.
 TOP_ECO_HOLD_MARGIN = 0.12
+# The top's hold is repaired in a session with the fast corner alone: with slow and fast loaded,
+# the generated clock axil_clk takes the slow latency at the fast corner too, and the repair
+# stalled on paths that sign-off does not see (run signoff-9, finding P35)
+TOP_ECO_FLOW = $(TOP_ORFS) FLOW_VARIANT=eco ECO_ROUTE_ALL=1 ECO_WRITTEN_SDC_ONLY=1 HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 TOP_ROUTE_HOOKS = flow/sfd_top/global_route_settings.tcl flow/sfd_top/post_global_route.tcl \
   flow/sfd_top/pre_detail_route.tcl
 
@@ -179,7 +185,7 @@ top-eco: top-finish
 
 $(TOP_ECO)/eco.done: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS) $(TOP_ROUTE_HOOKS) flow/sfd_top/unique_names.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfd_top/unique_names.tcl RUN_LOG_NAME_STEM=6_0_unique_names
-	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO),signoff/sfd_top.toml,sfd_top,$(TOP_ORFS) FLOW_VARIANT=eco ECO_ROUTE_ALL=1 ECO_WRITTEN_SDC_ONLY=1 HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN))
+	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO),signoff/sfd_top.toml,sfd_top,$(TOP_ECO_FLOW),$(TOP_ECO_FLOW) CORNERS=fast)
 
 top-clean:
 	$(TOP_ORFS) clean_all

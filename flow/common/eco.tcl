@@ -2,8 +2,30 @@
 # Reads ECO_SOURCE (a routed 6_final.odb) and the sign-off command's SPEF in ECO_SPEF_DIR, and
 # writes 6_1_fill.odb of this flow variant for the final report and GDS.
 
+# ECO_PHASE splits the stage into two sessions for a level whose hold repair needs one corner
+# alone: "hold" repairs hold with the corners that this session loads (CORNERS = fast) and writes
+# 6_0_eco_hold.odb with the names of the nets it changed; "after_hold" starts from that database
+# and runs the rest without a hold repair. Unset, one session runs it all.
+# With slow and fast loaded in one session, OpenSTA gives the generated clock axil_clk the slow
+# corner's latency up to its gate at the fast corner too, 1.55 ns for 0.72: the hold repair of
+# run signoff-9 stalled at -0.774 ns on window register scan inputs that the fast corner alone
+# times at +0.07 ns, and repaired none of the SRAM inputs behind them (finding P35).
+if {[info exists ::env(ECO_PHASE)]} {
+  set ::eco_phase $::env(ECO_PHASE)
+} else {
+  set ::eco_phase all
+}
+if {$::eco_phase ni {all hold after_hold}} {
+  utl::error FLW 934 "ECO_PHASE must be hold or after_hold, not $::eco_phase"
+}
+set ::eco_changed_nets $::env(RESULTS_DIR)/6_0_eco_hold.nets
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_in.odb 6_0_eco_in.sdc
+if {$::eco_phase eq "after_hold"} {
+  load_design 6_0_eco_hold.odb 6_0_eco_hold.sdc
+} else {
+  load_design 6_0_eco_in.odb 6_0_eco_in.sdc
+}
 set ::clock_tree_built 1
 # The top keeps the SDC that its flow wrote. Its register bus inputs have input delays against
 # two reference pins, and reading the project's SDC over them crashed OpenSTA (run signoff-9).
@@ -25,6 +47,17 @@ foreach corner $::env(CORNERS) {
 # got no wire at all (EST-0027), so the repeaters put ahead of 1 mm wires drove up to 352 fF
 # against their 300 fF limit once routed (finding P20). The read parasitics stay on the rest.
 est::set_parasitics_src placement
+
+# The nets that the hold session made have no parasitics until the route, and those it changed
+# keep the base route's extraction: est::estimate_parasitic_net on them crashed OpenSTA (signal
+# 11 in computeAverageCutResistance, run top-eco-2). The hold session's buffers sit beside their
+# loads, so their new nets are short; the route and sign-off's extraction then time them all.
+if {$::eco_phase eq "after_hold"} {
+  set stream [open $::eco_changed_nets]
+  set changed [llength [split [string trim [read $stream]] "\n"]]
+  close $stream
+  puts "ECO: $changed nets made or changed by the hold session, timed on the base extraction"
+}
 
 # A net's pins with their cells' places and masters. A cell resized in place changes its pins'
 # shapes, so its nets are routed again too: without the master, 58 cells resized in place kept
@@ -200,7 +233,9 @@ proc eco_round {round} {
   buffer_output_ports
   repair_design_helper
   repair_timing_helper -setup
-  repair_timing_helper -hold
+  if {$::eco_phase eq "all"} {
+    repair_timing_helper -hold
+  }
   # Antennas of the routed wires, where the flow left them to this stage
   if {[check_antennas]} {
     repair_antennas_legalized
@@ -260,21 +295,62 @@ proc eco_round {round} {
 set ::env(SKIP_BUFFER_REMOVAL) 1
 set ::env(MATCH_CELL_FOOTPRINT) 0
 
-# One round. A second round on parasitics from extract_parasitics found nothing more, and that
-# extraction drops the router's patches from the database (Metal2 minimum area at sign-off).
-remove_fillers
-source $::env(FASTROUTE_TCL)
-if {[info exists ::env(ECO_ROUTE_SETTINGS)]} {
-  source $::env(ECO_ROUTE_SETTINGS)
+# Hold session: hold repair on the base route's extraction with the fast corner alone, then the
+# database and the names of the nets whose pins changed for the session after it
+proc eco_hold_session {} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set before [$net getName] [net_shape $net]
+    }
+  }
+  puts "ECO hold session at $::env(CORNERS): setup [sta::worst_slack_cmd max], hold [sta::worst_slack_cmd min]"
+  repair_timing_helper -hold
+  detailed_placement
+  check_placement -verbose
+  puts "ECO hold session after repair: setup [sta::worst_slack_cmd max], hold [sta::worst_slack_cmd min]"
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_shape $net]} {
+      lappend changed $name
+    }
+  }
+  set stream [open $::eco_changed_nets w]
+  puts $stream [join $changed "\n"]
+  close $stream
+  puts "ECO hold session: [llength $changed] nets made or changed"
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_hold.odb
+  file copy -force $::env(RESULTS_DIR)/6_0_eco_in.sdc $::env(RESULTS_DIR)/6_0_eco_hold.sdc
 }
-eco_round 1
 
-# Fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  utl::error FLW 932 "ECO left unrouted nets"
+# One round, then fill and supplies. A second round on parasitics from extract_parasitics found
+# nothing more, and that extraction drops the router's patches from the database (Metal2 minimum
+# area at sign-off).
+proc eco_repair_and_route {} {
+  source $::env(FASTROUTE_TCL)
+  if {[info exists ::env(ECO_ROUTE_SETTINGS)]} {
+    source $::env(ECO_ROUTE_SETTINGS)
+  }
+  eco_round 1
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  if {![design_is_routed]} {
+    utl::error FLW 932 "ECO left unrouted nets"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_0_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 }
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_0_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+remove_fillers
+if {$::eco_phase eq "hold"} {
+  eco_hold_session
+} else {
+  eco_repair_and_route
+}
