@@ -210,10 +210,24 @@ proc route_all_global {round} {
   pin_access
   set ::global_route_congestion_report $::env(REPORTS_DIR)/congestion_eco_full_$round.rpt
   global_route -congestion_report_file $::global_route_congestion_report {*}$::env(GLOBAL_ROUTE_ARGS)
+  # The antenna repair's routes after a full route with no overflow may not overflow, and the
+  # route that ends the global route hook stops on any track left over (GRT-0116). In run
+  # signoff-10 that stopped the top's ECO after 302 jumpers and 20 diodes on a full route with
+  # none. Here the route is then made again with overflow allowed, and the detailed route hook
+  # counts what it leaves against GRT_OVERFLOW_LIMIT and prints it.
   foreach hook {POST_GLOBAL_ROUTE_TCL PRE_DETAIL_ROUTE_TCL} {
-    if {[info exists ::env($hook)] && $::env($hook) ne ""} {
-      puts "ECO round $round: $hook"
-      source $::env($hook)
+    if {![info exists ::env($hook)] || $::env($hook) eq ""} {
+      continue
+    }
+    puts "ECO round $round: $hook"
+    if {[catch {source $::env($hook)} message]} {
+      if {$hook ne "POST_GLOBAL_ROUTE_TCL" || ![string match {*GRT-0116*} $message]} {
+        error $message
+      }
+      puts "ECO round $round: the antenna repair's routes left overflow (GRT-0116), routed again with overflow allowed"
+      set ::global_route_overflow 1
+      global_route -start_incremental
+      global_route -end_incremental
     }
   }
 }
