@@ -65,10 +65,6 @@ what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "every register is a 32-bit word at a word-aligned address, so the byte offset is not decoded"
 
-[[retimed]]
-registers = ["u_ifft.u_twiddle.cosine_index"]
-reason = "synthesis merges the cosine index register into the quarter-wave table's read port, so the final netlist holds the table's output (cosine_value) where the RTL holds the index"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_chan*.bist_done", "u_chan*.bist_fail", "u_mbist_ctl.g_march[*].u_march.done", "u_mbist_ctl.g_march[*].u_march.fail", "u_mbist_ctl.request", "u_mbist_ctl.request_seen"]
