@@ -35,3 +35,30 @@ proc repair_antennas_legalized {args} {
     $net setDoNotTouch 1
   }
 }
+
+# The marked guides again, unmarked
+# The antenna repair saves the guides of the nets it changes marked congested when the route
+# before it overflowed, and the detailed router refuses them (DRT-0352, 11,582 guides in run
+# signoff-1, and the ECO's repair after its detailed route in run signoff-10). Each marked guide
+# is made again unmarked; returns how many there were.
+proc unmark_congested_guides {} {
+  set marked {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        lappend marked $guide
+      }
+    }
+  }
+  foreach guide $marked {
+    set net [$guide getNet]
+    set layer [$guide getLayer]
+    set via_layer [$guide getViaLayer]
+    set box [$guide getBox]
+    set jumper [$guide isJumper]
+    odb::dbGuide_destroy $guide
+    set copy [odb::dbGuide_create $net $layer $via_layer $box 0]
+    $copy setIsJumper $jumper
+  }
+  return [llength $marked]
+}

@@ -298,6 +298,7 @@ proc eco_round {round} {
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < 3} {
     repair_antennas_legalized
+    puts "ECO round $round: [unmark_congested_guides] guides marked congested by the antenna repair, unmarked"
     route_changed {*}$route_args
     incr antenna_rounds
   }

@@ -23,28 +23,7 @@ if {$overflow > $limit} {
   utl::error FLW 972 "pre_detail_route: $overflow tracks over capacity, more than $limit"
 }
 
-# The marked guides again, unmarked
-# The antenna repair saves the guides of the nets it changes marked congested when the route
-# before it overflowed, and the detailed router refuses them (DRT-0352, 11,582 guides in run
-# signoff-1). The last route of post_global_route.tcl saves every guide again unmarked, and
-# any guide still marked is unmarked and counted here.
-set marked {}
-foreach net [[ord::get_db_block] getNets] {
-  foreach guide [$net getGuides] {
-    if {[$guide isCongested]} {
-      lappend marked $guide
-    }
-  }
-}
-foreach guide $marked {
-  set net [$guide getNet]
-  set layer [$guide getLayer]
-  set via_layer [$guide getViaLayer]
-  set box [$guide getBox]
-  set jumper [$guide isJumper]
-  odb::dbGuide_destroy $guide
-  set copy [odb::dbGuide_create $net $layer $via_layer $box 0]
-  $copy setIsJumper $jumper
-}
-puts "pre_detail_route: [llength $marked] guides marked congested, kept for the detailed route"
+# The marked guides again, unmarked (antenna_repair.tcl)
+source [file join [file dirname [info script]] .. common antenna_repair.tcl]
+puts "pre_detail_route: [unmark_congested_guides] guides marked congested, kept for the detailed route"
 grt::set_allow_congestion 1
