@@ -795,11 +795,15 @@ run that covers the fix.
        1.18 times the estimate. About 20 mm of the 188 mm runs between the
        ports and the first register row and cannot be shortened by the order.
      - medium
-     - Open. The order now trades runs of registers between neighbouring
-       chains, 6.4% shorter on the placement of ``signoff-8``, which alone is
-       not expected to reach 5%. A chain partition by region around each chain's
-       route is the next step.
-     - ``scripts/check_chains.py``, run ``signoff-8``
+     - Fixed, not yet signed off. The order trades runs of registers between
+       neighbouring chains (placed 4.63% to 4.42%, ``signoff-9``, whose route
+       read 4.93%). The stitch now moves the scan ports' buffers beside their
+       ports: port buffering had put those of chains 8 to 11 beside the
+       partition pins, 1,000 um away, and 13.9 mm of wire ran there and back.
+       Placed 4.01% (``top-place-5``). The check's own over-count is P36.
+       Hops across the FFT SRAMs, about 15 mm, are not shortened.
+     - ``scripts/check_chains.py``, runs ``signoff-8``, ``signoff-9``,
+       ``top-place-5``
    * - P33
      - Static drop at the full-rate sweep was 1.0041% on VSS against 1.0%, and
        0.979 to 0.9998% on the other rail and workload, worst in the far
@@ -831,9 +835,23 @@ run that covers the fix.
        and sign-off, one corner at a time, finds met. The SRAM inputs behind them
        (P31) got no repair.
      - high
-     - Open. The ECO must repair hold without those endpoints or one corner at a
-       time.
-     - Run ``signoff-9``, ECO log
+     - Fixed: the top's ECO repairs hold in a session of its own with the fast
+       corner alone, then slew, load and setup with both corners. On
+       ``signoff-9``'s routed top it reached +0.120 ns with 34 buffers, and
+       sign-off's ``slack`` passed every item (hold +0.0026 ns, setup
+       +0.452 ns, run ``top-eco-2``).
+     - Runs ``signoff-9`` and ``top-eco-2``
+   * - P36
+     - The scan wirelength check counted 1.5 mm of scan wiring on each of two
+       ``u_hub`` nets whose scan hop is 5 um. The router joined their wire to a
+       partition input through the pin of an antenna diode, and the check's
+       graph of the wire did not join the pieces that end on that pin, so the
+       trunk looked as if it served only the scan pin. On ``signoff-9``'s route
+       the check read 168.0 mm where the wire holds 161.6 mm.
+     - medium
+     - Fixed: a pin's shapes join the wire pieces on it (``scripts/wire_graph.py``).
+       Its tests on hand-written wires fail without the join.
+     - ``tests/dft/test_wire_graph.py``; the check on ``signoff-9``'s route
 
 Review of the area recovery (release 1.1)
 -----------------------------------------
