@@ -243,12 +243,22 @@ the interface now carry it.
        reset falls just before the ``clk`` edge at which ``seq`` copies
        ``DWELL[a]``, each bit of the copy resolves on its own. From a length of
        256 toward the reset value of 192 the copy can read 0, 64 or 128, below
-       the shortest legal dwell.
-     - medium
-     - Fixed. The register file takes its reset synchronously on
-       ``axil_clk``, so the core never sees a register change between clock
-       edges (specification, Resets).
-     - Sign-off crossings check on the reset scheme of ``regs``, and
+       the shortest legal dwell. The same holds for every register that one reset
+       clears and another domain samples: ``CTRL.run`` at a bank swap (the sweeps
+       can stop for good), the settings and window table, ``fetch``'s window
+       claim and index and the core's status and counters under ``rst_n`` (a
+       WINDOW or counter read returns a mix of bits), and the BIST launch mask
+       under ``trst_n``.
+     - high
+     - Fixed. ``rst_n`` and ``axil_rst_n`` reach their registers through
+       synchronizers on both edges, so every register and clock-gate enable that
+       another domain samples changes only on a clock edge. Separate pairs with
+       asynchronous assertion mask the AXI4-Lite handshake outputs and
+       ``m_axis_tvalid`` and clear the ``fe_`` outputs at once. The launch mask
+       has no reset (specification, Resets).
+     - ``tb/unit/reset_domains_tb.sv``, which asserts each reset between clock
+       edges and fails on any crossing signal that changes outside an edge of
+       the domain that samples it (it failed on the design before the fix), and
        ``+test=resets_alone``
    * - S4
      - No outcome is stated for writing ``NCO_FREQ``, ``SYNTH_START`` or

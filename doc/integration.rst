@@ -98,9 +98,12 @@ Resets
 ------
 
 There are three active-low reset ports, one for each clock domain. Each may be
-asserted at any time, alone or with the others, and is released synchronously
-inside the block. The specification's Resets section says what a reset of one
-domain alone does. Each must be held for at least the length below with its clock
+asserted at any time, alone or with the others. Inside the block ``rst_n`` and
+``axil_rst_n`` act on the second rising edge of their clock, both when they fall and
+when they rise, while the AXI4-Lite handshake outputs, ``m_axis_tvalid`` and the
+``fe_`` outputs fall as soon as the port does. ``trst_n`` acts at once and is released
+synchronously. The specification's Resets section says what a reset of one domain
+alone does. Each must be held for at least the length below with its clock
 running. The top testbench tests each reset at this length.
 
 ==============  ==========  ======================  ==========================

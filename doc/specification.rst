@@ -99,9 +99,15 @@ register beside the SoC's own gate and must meet the setup of our gate's latch.
 Resets
 ------
 
-Each domain has its own active-low reset port. Each is synchronized to its clock by
-an ``sfd_sync`` pair with asynchronous assertion and synchronous release, and
-bypassed by ``test_mode`` so that scan controls every reset directly. Every
+Each domain has its own active-low reset port, bypassed by ``test_mode`` so that scan
+controls every reset directly. ``rst_n`` and ``axil_rst_n`` pass through a two-stage
+synchronizer on both edges, so they reach the registers of their domain on a clock
+edge, and a register that another domain samples never changes between that
+domain's edges. Each also has an ``sfd_sync`` pair with asynchronous assertion that
+releases on the same edge and drives only what must fall with the port: the
+AXI4-Lite ready and valid outputs, ``m_axis_tvalid`` and the ``fe_`` output
+registers. ``trst_n`` is synchronized by an ``sfd_sync`` pair, and what the ``tck``
+domain hands to ``clk`` either crosses a synchronizer or has no reset. Every
 partition synchronizes its ``rst_n`` again with its own pair.
 
 ==============  =========  ================  =============================================
@@ -119,9 +125,10 @@ Port            Domain     Minimum length    What it resets
 
 The minimum lengths cover the reset synchronizers (two cycles), the partitions'
 second synchronizer (two more ``clk`` cycles) and the four-phase BIST handshake,
-whose ``clk`` side must see a low request before it leaves reset. Control registers
-use asynchronous reset, so assertion takes effect at once, and data registers are
-qualified by reset valid bits.
+whose ``clk`` side must see a low request before it leaves reset. ``rst_n`` and
+``axil_rst_n`` take effect on the second rising edge of their clock after the port
+falls, while the outputs named above fall at once. Control registers use the synchronized reset on
+their asynchronous clear, and data registers are qualified by reset valid bits.
 
 A reset of one domain alone does the following.
 
@@ -140,10 +147,12 @@ A reset of one domain alone does the following.
   values from the next point at which each is sampled (see Sweep and dwell timing).
   These registers take the reset synchronously on ``axil_clk``, so the core never
   sees a table change between clock edges. The status bits and counters belong to
-  the core and are cleared only by ``rst_n``. The slave accepts no address, write data or response
-  handshake while its synchronized reset is active, so an access presented in the
-  first cycle after the reset ends waits two ``axil_clk`` cycles for ``AWREADY``,
-  ``WREADY`` or ``ARREADY``.
+  the core and are cleared only by ``rst_n``. The slave offers no address, write data or
+  response handshake from the moment the port falls until its synchronized reset
+  ends, so an access presented in the first cycle after the reset ends waits two
+  ``axil_clk`` cycles for ``AWREADY``, ``WREADY`` or ``ARREADY``. A write whose address
+  and data were both taken before the port fell is done on the next ``axil_clk`` edge,
+  one cycle before the reset clears it.
 * ``trst_n`` alone puts the TAP into Test-Logic-Reset, selects IDCODE, clears
   ``test_mode``, the last MBIST_CTRL value and the BIST launch request. Reaching
   Test-Logic-Reset through ``tms`` also clears ``test_mode``. It stays in Test-Logic-Reset until the

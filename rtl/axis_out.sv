@@ -1,9 +1,12 @@
 // AXI4-Stream output stage. A two-entry skid buffer keeps every m_axis_ output and the
 // ready toward the FFT on a register, so m_axis_tready reaches only register enables.
+// m_axis_tvalid is the valid register masked by port_rst_n, which falls with the reset port,
+// because rst_n reaches us two clk edges later.
 
 module axis_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   // from ifft
   input  logic        in_valid,
@@ -19,9 +22,11 @@ module axis_out (
   output logic        m_axis_tlast,
   output logic [5:0]  m_axis_tuser,
 
+  output logic        sending,
   output logic [31:0] profile_count
 );
 
+  logic        valid;
   logic        skid_valid;
   logic [63:0] skid_data;
   logic        skid_last;
@@ -31,20 +36,23 @@ module axis_out (
 
   assign in_ready = !skid_valid;
   assign take = in_valid && !skid_valid;
-  assign output_free = !m_axis_tvalid || m_axis_tready;
+  assign output_free = !valid || m_axis_tready;
 
   // Output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
+      valid <= 1'b0;
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= '0;
     end else if (output_free) begin
-      m_axis_tvalid <= skid_valid || take;
+      valid <= skid_valid || take;
       m_axis_tlast <= skid_valid ? skid_last : in_last;
       m_axis_tuser <= skid_valid ? skid_user : in_user;
     end
   end
+
+  assign m_axis_tvalid = valid && port_rst_n;
+  assign sending = valid;
 
   always_ff @(posedge clk) begin
     if (output_free) begin
@@ -75,7 +83,7 @@ module axis_out (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       profile_count <= '0;
-    end else if (m_axis_tvalid && m_axis_tready && m_axis_tlast) begin
+    end else if (valid && m_axis_tready && m_axis_tlast) begin
       profile_count <= profile_count + 32'd1;
     end
   end

@@ -10,12 +10,16 @@ module clk_rst (
   input  logic test_mode,
   output logic axil_clk,
   output logic core_rst_n,
+  output logic core_port_rst_n,
   output logic axil_sync_rst_n,
+  output logic axil_port_rst_n,
   output logic tap_rst_n
 );
 
-  logic core_rst_synced;
-  logic axil_rst_synced;
+  logic core_synced;
+  logic core_port_synced;
+  logic axil_synced;
+  logic axil_port_synced;
   logic tap_rst_synced;
 
   // The enable comes straight from the port, so our axil_clk rises on the same clk edge
@@ -27,19 +31,38 @@ module clk_rst (
     .gated_clk(axil_clk)
   );
 
-  // Reset synchronizers
+  // Core and register file resets. Both edges are synchronized, so a reset reaches the
+  // registers on a clock edge of their domain, and a register that another reset domain
+  // samples never changes between that domain's edges.
+  sfd_sync u_core_reset_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(rst_n),
+    .q(core_synced)
+  );
+
+  sfd_sync u_axil_reset_sync (
+    .clk(axil_clk),
+    .rst_n(1'b1),
+    .d(axil_rst_n),
+    .q(axil_synced)
+  );
+
+  // Port resets. Their assertion is asynchronous, and they drive only what must fall with
+  // the port: the AXI4-Lite handshake outputs, m_axis_tvalid and the fe_ output registers.
+  // They release on the same edge as the synchronized resets above.
   sfd_sync u_core_sync (
     .clk(clk),
     .rst_n(rst_n),
     .d(1'b1),
-    .q(core_rst_synced)
+    .q(core_port_synced)
   );
 
   sfd_sync u_axil_sync (
     .clk(axil_clk),
     .rst_n(axil_rst_n),
     .d(1'b1),
-    .q(axil_rst_synced)
+    .q(axil_port_synced)
   );
 
   sfd_sync u_tap_sync (
@@ -49,11 +72,14 @@ module clk_rst (
     .q(tap_rst_synced)
   );
 
-  // Scan bypass. A synchronizer output is low whenever its port is, so this AND-OR selects
-  // like a mux, but a test_mode change cannot glitch a released reset. That matters for
-  // tap_rst_n, since the TAP itself sets test_mode.
-  assign core_rst_n = (rst_n & test_mode) | core_rst_synced;
-  assign axil_sync_rst_n = (axil_rst_n & test_mode) | axil_rst_synced;
+  // Scan bypass. A released synchronizer holds its output high whatever test_mode does,
+  // so a test_mode change cannot glitch a released reset. That matters for tap_rst_n,
+  // since the TAP itself sets test_mode. In scan the tester holds the reset ports high
+  // while it shifts, and the synchronizers' own registers shift with the chains.
+  assign core_rst_n = (rst_n & test_mode) | core_synced;
+  assign core_port_rst_n = (rst_n & test_mode) | core_port_synced;
+  assign axil_sync_rst_n = (axil_rst_n & test_mode) | axil_synced;
+  assign axil_port_rst_n = (axil_rst_n & test_mode) | axil_port_synced;
   assign tap_rst_n = (trst_n & test_mode) | tap_rst_synced;
 
 endmodule

@@ -45,12 +45,10 @@ module mbist_ctl (
   always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       pending_mask <= '0;
-      request_mask <= '0;
       request_loaded <= 1'b0;
       request <= 1'b0;
     end else begin
       if (request_take) begin
-        request_mask <= pending_mask;
         pending_mask <= launch ? launch_mask : '0;
       end else if (launch) begin
         pending_mask <= pending_mask | launch_mask;
@@ -61,6 +59,14 @@ module mbist_ctl (
       end else if (acknowledge_synced) begin
         request <= 1'b0;
       end
+    end
+  end
+
+  // The mask has no reset, because the clk side may take it on any edge at which its
+  // synchronized request rises, and a TAP reset must not change it between those edges
+  always_ff @(posedge tck) begin
+    if (request_take) begin
+      request_mask <= pending_mask;
     end
   end
 

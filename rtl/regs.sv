@@ -5,6 +5,9 @@
 // multiplexers, while the port registers keep enables, so that the bus ports see the plain
 // axil_clk tree. The window table has one read port, which fetch claims while it drains a
 // pair, and a window read waits for a cycle in which the port holds its address.
+// rst_n reaches us on an axil_clk edge, so the core sees the settings and tables change only
+// on its clock edges. port_rst_n falls with the port itself and masks the handshake outputs,
+// so that none is offered in the cycles before rst_n acts.
 
 module regs #(
   parameter int IFFT_MULTIPLIERS = 4
@@ -12,6 +15,7 @@ module regs #(
   input  logic         clk,
   input  logic         axil_clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         test_mode,
   input  logic [11:0]  s_axil_awaddr,
   input  logic         s_axil_awvalid,
@@ -66,6 +70,9 @@ module regs #(
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
+  logic        address_ready;
+  logic        data_ready;
+  logic        write_response;
   logic        write_address_held;
   logic        write_data_held;
   logic [9:0]  write_address;
@@ -75,6 +82,8 @@ module regs #(
   logic        write_dwell;
   logic        write_window;
 
+  logic        read_ready;
+  logic        read_response;
   logic        read_pending;
   logic        read_execute;
   logic        read_done;
@@ -103,43 +112,49 @@ module regs #(
   endfunction
 
   // Write channel handshakes. No new write is accepted while a response waits, so an
-  // accepted write is always done in the next cycle.
-  assign s_axil_awready = rst_n && !write_address_held && !s_axil_bvalid;
-  assign s_axil_wready = rst_n && !write_data_held && !s_axil_bvalid;
+  // accepted write is always done in the next cycle. Between the port's reset and rst_n the
+  // masked outputs offer no handshake, and a write taken there would reach its table on the
+  // edge at which rst_n clears it.
+  assign address_ready = !write_address_held && !write_response;
+  assign data_ready = !write_data_held && !write_response;
   assign write_fire = write_address_held && write_data_held;
+
+  assign s_axil_awready = port_rst_n && address_ready;
+  assign s_axil_wready = port_rst_n && data_ready;
+  assign s_axil_bvalid = port_rst_n && write_response;
 
   always_ff @(posedge axil_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      write_response <= 1'b0;
       s_axil_bresp <= OKAY;
     end else begin
-      if (s_axil_awvalid && s_axil_awready) begin
+      if (s_axil_awvalid && address_ready) begin
         write_address_held <= 1'b1;
       end else if (write_fire) begin
         write_address_held <= 1'b0;
       end
-      if (s_axil_wvalid && s_axil_wready) begin
+      if (s_axil_wvalid && data_ready) begin
         write_data_held <= 1'b1;
       end else if (write_fire) begin
         write_data_held <= 1'b0;
       end
       if (write_fire) begin
-        s_axil_bvalid <= 1'b1;
+        write_response <= 1'b1;
         s_axil_bresp <= is_mapped(write_address) ? OKAY : SLVERR;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        write_response <= 1'b0;
       end
     end
   end
 
   // Write address and data, loaded by their handshakes
   always_ff @(posedge axil_clk) begin
-    if (s_axil_awvalid && s_axil_awready) begin
+    if (s_axil_awvalid && address_ready) begin
       write_address <= s_axil_awaddr[11:2];
     end
-    if (s_axil_wvalid && s_axil_wready) begin
+    if (s_axil_wvalid && data_ready) begin
       write_data <= s_axil_wdata;
       write_strobe <= s_axil_wstrb;
     end
@@ -308,7 +323,9 @@ module regs #(
   assign window_value = {window_bytes[{table_index, 1'b1}], window_bytes[{table_index, 1'b0}]};
 
   // Read channel
-  assign s_axil_arready = rst_n && !read_pending && !read_execute && !s_axil_rvalid;
+  assign read_ready = !read_pending && !read_execute && !read_response;
+  assign s_axil_arready = port_rst_n && read_ready;
+  assign s_axil_rvalid = port_rst_n && read_response;
 
   always_comb begin
     if (read_address[9:7] == WINDOW_BLOCK) begin
@@ -338,14 +355,14 @@ module regs #(
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_execute <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      read_response <= 1'b0;
     end else begin
-      read_pending <= s_axil_arvalid && s_axil_arready;
+      read_pending <= s_axil_arvalid && read_ready;
       read_execute <= read_pending || (read_execute && !read_done);
       if (read_done) begin
-        s_axil_rvalid <= 1'b1;
+        read_response <= 1'b1;
       end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        read_response <= 1'b0;
       end
     end
   end
@@ -357,7 +374,7 @@ module regs #(
       s_axil_rresp <= OKAY;
       s_axil_rdata <= '0;
     end else begin
-      if (s_axil_arvalid && s_axil_arready) begin
+      if (s_axil_arvalid && read_ready) begin
         read_address <= s_axil_araddr[11:2];
       end
       if (read_done) begin

@@ -55,7 +55,9 @@ module sfd_top #(
   // Clocks, resets and test mode
   logic         axil_clk;
   logic         core_rst_n;
+  logic         core_port_rst_n;
   logic         axil_sync_rst_n;
+  logic         axil_port_rst_n;
   logic         tap_rst_n;
   logic         test_mode;
 
@@ -71,6 +73,7 @@ module sfd_top #(
   logic [15:0]  window_value;
   logic         sweep_active;
   logic         profile_active;
+  logic         stream_sending;
   logic         ref_zero;
   logic         ref_zero_clear;
   logic [31:0]  sweep_count;
@@ -159,7 +162,9 @@ module sfd_top #(
     .test_mode(test_mode),
     .axil_clk(axil_clk),
     .core_rst_n(core_rst_n),
+    .core_port_rst_n(core_port_rst_n),
     .axil_sync_rst_n(axil_sync_rst_n),
+    .axil_port_rst_n(axil_port_rst_n),
     .tap_rst_n(tap_rst_n)
   );
 
@@ -169,6 +174,7 @@ module sfd_top #(
     .clk(clk),
     .axil_clk(axil_clk),
     .rst_n(axil_sync_rst_n),
+    .port_rst_n(axil_port_rst_n),
     .test_mode(test_mode),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
@@ -242,7 +248,7 @@ module sfd_top #(
 
   fe_io u_fe_io (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(core_port_rst_n),
     .fe_rx_data(fe_rx_data),
     .fe_ref_data(fe_ref_data),
     .rx_data(rx_data),
@@ -519,6 +525,7 @@ module sfd_top #(
   axis_out u_axis_out (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_rst_n(core_port_rst_n),
     .in_valid(out_valid),
     .in_ready(out_ready),
     .in_data(out_data),
@@ -529,10 +536,11 @@ module sfd_top #(
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tlast(m_axis_tlast),
     .m_axis_tuser(m_axis_tuser),
+    .sending(stream_sending),
     .profile_count(profile_count)
   );
 
   // A profile is in progress from its first read until its last beat has left
-  assign profile_active = fetch_busy || ifft_busy || m_axis_tvalid;
+  assign profile_active = fetch_busy || ifft_busy || stream_sending;
 
 endmodule

@@ -74,13 +74,13 @@ reason = "BIST status into the TAP's tck domain, and the launch request into clk
 scheme = "qualified"
 from = ["u_mbist_ctl.request_mask"]
 to = ["u_mbist_ctl.engine_start"]
-reason = "the launch mask is held in the tck domain while the request crosses, and is taken into clk only on the edge of the synchronized request"
+reason = "the launch mask has no reset and is loaded only while no request is up, so it holds while the request crosses, through a TAP reset too, and clk takes it only on the edge of the synchronized request"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n", "trst_n"]
 modes = ["func", "mbist"]
-reason = "each reset port is released through its own two-stage synchronizer"
+reason = "rst_n and axil_rst_n each clear their domain's registers through a two-stage synchronizer on both edges, so those registers change only on a clock edge, and through an sfd_sync pair with asynchronous assertion that drives only the handshake outputs, m_axis_tvalid and the fe_ output registers; trst_n is released through its own sfd_sync pair, and what its domain hands to clk crosses a synchronizer or has no reset"
 
 [[crossing]]
 scheme = "other"
