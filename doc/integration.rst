@@ -204,9 +204,9 @@ most 0.71% on VDD and 0.84% on VSS, within the 1.6%.
 Test access
 -----------
 
-The TAP follows IEEE 1149.1 with the instructions, codes and register lengths of the
-interface document's TAP section. The manufacturer field of IDCODE is left for the
-SoC, so it reads zero as delivered.
+The interface document's TAP section gives the parts of IEEE 1149.1 that the TAP
+follows, and its instructions, codes and register lengths. The manufacturer field of
+IDCODE is left for the SoC, so it reads zero as delivered.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -237,7 +237,9 @@ interface's TAP table.
   a launch, and since Capture-DR loads the mask written last, a scan with no shift
   launches that mask again. Select another instruction before further DR scans.
 * The launch crosses into ``clk`` by a four-phase handshake of about four ``tck``
-  cycles, and a launch written meanwhile is merged into the next one.
+  cycles, and a launch written meanwhile is merged into the next one. The launch
+  needs three more rising ``tck`` edges after the one that leaves Update-DR, in
+  Run-Test/Idle for example, and waits while ``tck`` is stopped.
 * ``done`` and ``fail`` hold until the macro's next launch. Only ``rst_n`` clears
   them, as the specification's Resets section states.
 * An engine takes 5,161 ``clk`` cycles from its start pulse to ``done`` (43.0 us at

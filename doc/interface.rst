@@ -104,7 +104,8 @@ Registers
 
 The AXI4-Lite slave decodes ``s_axil_awaddr[11:2]`` and ``s_axil_araddr[11:2]``,
 honours ``s_axil_wstrb`` byte by byte and answers OKAY. An address that holds no
-register answers SLVERR, ignores the write and reads zero.
+register answers SLVERR, ignores the write and reads zero. Bits that no field names
+read zero and ignore writes.
 
 =============  ===========  ====  ===================================================
 Address        Name         Type  Fields
@@ -130,53 +131,72 @@ Address        Name         Type  Fields
 Where requests meet
 -------------------
 
-=============================================  =======================================
-Case                                           Outcome
-=============================================  =======================================
-Write and read accepted in the same cycle      The write is done first, so the read
-                                               returns the new value
-``DWELL[a].length`` written below 192          Stored and read back as 192
-``DWELL[a]`` or ``NCO_FREQ`` written during    Used from the next dwell that starts
-a sweep                                        after the write
-``SYNTH_START`` or ``SYNTH_STEP`` written      Used from the next step
-during a sweep
-``WINDOW[s]`` written during a profile         Used from the next read of step ``s``;
-                                               a profile may mix old and new values
-``WINDOW[s]`` read while ``fetch`` drains a    The read waits until the pair's window
-pair                                           reads end, at most 69 ``axil_clk`` cycles
-                                               longer than a read with the port free. It
-                                               returns ``WINDOW[s]`` as it is at RVALID,
-                                               with every write whose BVALID came before
-                                               the RVALID and not one whose BVALID comes
-                                               with it
-``CTRL.run`` cleared during a sweep            The sweep finishes and its profiles
-                                               are sent; no new sweep starts
-``STATUS.ref_zero`` set during its W1C clear   Stays set: the clear lasts one
-it                                             ``axil_clk`` cycle, and a zero
-                                               reference in either ``clk`` cycle
-                                               of it wins
-Drain read and write on one partition SRAM     The write is done; the read returns an
-in one cycle                                   undefined word
-BIST launch of a macro in use                  The launch waits for an idle cycle of
-                                               the functional port, then BIST owns
-                                               the macro and functional requests are
-                                               dropped until it is handed back
-BIST launch of a macro whose engine runs       The engine restarts
-TAP launch pending when ``rst_n`` rises        Carried out after the core reset
-=============================================  =======================================
++-----------------------------------------------+-------------------------------------------+
+| Case                                          | Outcome                                   |
++===============================================+===========================================+
+| Write and read accepted in the same cycle     | The write is done first, so the read      |
+|                                               | returns the new value                     |
++-----------------------------------------------+-------------------------------------------+
+| Read of any register with writes to it in     | A read returns the register as it stands  |
+| flight                                        | in the ``clk`` cycle before RVALID rises, |
+|                                               | so it includes every write whose BVALID   |
+|                                               | came before the RVALID and none whose     |
+|                                               | BVALID comes with it                      |
++-----------------------------------------------+-------------------------------------------+
+| ``DWELL[a].length`` below 192 once the        | Stored and read back as 192               |
+| write's bytes are merged with the stored ones |                                           |
++-----------------------------------------------+-------------------------------------------+
+| ``DWELL[a]`` or ``NCO_FREQ`` written during a | Used from the next dwell that starts      |
+| sweep                                         | after the write                           |
++-----------------------------------------------+-------------------------------------------+
+| ``SYNTH_START`` or ``SYNTH_STEP`` written     | Used from the next step                   |
+| during a sweep                                |                                           |
++-----------------------------------------------+-------------------------------------------+
+| ``WINDOW[s]`` written during a profile        | Used from the next read of step ``s``; a  |
+|                                               | profile may mix old and new values        |
++-----------------------------------------------+-------------------------------------------+
+| ``WINDOW[s]`` read while ``fetch`` drains a   | The read waits until the pair's window    |
+| pair                                          | reads end, at most 69 ``axil_clk`` cycles |
+|                                               | longer than a read with the port free.    |
+|                                               | Its value follows the row on a read with  |
+|                                               | writes in flight                          |
++-----------------------------------------------+-------------------------------------------+
+| ``CTRL.run`` cleared during a sweep           | The sweep finishes and its profiles are   |
+|                                               | sent; no new sweep starts                 |
++-----------------------------------------------+-------------------------------------------+
+| ``STATUS.ref_zero`` set during its W1C clear  | Stays set: the clear lasts one            |
+| it                                            | ``axil_clk`` cycle, and a zero reference  |
+|                                               | in either ``clk`` cycle of it wins        |
++-----------------------------------------------+-------------------------------------------+
+| Drain read and write on one partition SRAM in | The write is done; the read returns an    |
+| one cycle                                     | undefined word                            |
++-----------------------------------------------+-------------------------------------------+
+| BIST launch of a macro in use                 | The launch waits for an idle cycle of the |
+|                                               | functional port, then BIST owns the macro |
+|                                               | and functional requests are dropped until |
+|                                               | it is handed back                         |
++-----------------------------------------------+-------------------------------------------+
+| BIST launch of a macro whose engine runs      | The engine restarts                       |
++-----------------------------------------------+-------------------------------------------+
+| TAP launch pending when ``rst_n`` rises       | Carried out after the core reset          |
++-----------------------------------------------+-------------------------------------------+
 
 TAP
 ---
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-``0001``. Test-Logic-Reset selects IDCODE. Codes not listed select BYPASS.
+The TAP follows the IEEE 1149.1 controller, instruction register, IDCODE and BYPASS.
+The instruction register is 4 bits long and captures ``0001``, and Test-Logic-Reset
+selects IDCODE. The TAP has no boundary-scan register, so EXTEST, SAMPLE and PRELOAD
+are left to the SoC's TAP, and their codes, like every code not listed below, select
+BYPASS. Update-IR and Update-DR take effect on the rising ``tck`` edge that leaves the
+state.
 
 ========  ============  ====  =========================================================
 Code      Instruction   Bits  Data register
 ========  ============  ====  =========================================================
 ``0001``  IDCODE        32    ``0x15FD0001``: version 1, part ``0x5FD0``, manufacturer
                               code left for the SoC
-``0010``  SCAN_MODE     1     ``test_mode``, set on Update-DR. Reset 0
+``0010``  SCAN_MODE     1     ``test_mode``, captured and set on Update-DR. Reset 0
 ``0011``  MBIST_CTRL    20    Update-DR launches every macro whose bit is 1; capture
                               returns the last value written
 ``0100``  MBIST_STAT    40    Capture only: [19:0] ``done``, [39:20] ``fail``
