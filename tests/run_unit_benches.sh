@@ -88,5 +88,8 @@ bench tap_tb - $GATE_MODEL $RESETS rtl/tap.sv tb/unit/tap_tb.sv
 TOP_FILES=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 bench sfd_top_m2_tb - $SRAM_FILES $GATE_MODEL $TOP_FILES tb/axil_master.sv tb/unit/sfd_top_m2_tb.sv
 
+# Each reset alone, against the crossings between reset domains
+bench reset_domains_tb - $SRAM_FILES $GATE_MODEL $TOP_FILES tb/axil_master.sv tb/tap_driver.sv tb/unit/reset_domains_tb.sv
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
