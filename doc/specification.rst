@@ -106,7 +106,7 @@ edge, and a register that another domain samples never changes between that
 domain's edges. Each also has an ``sfd_sync`` pair with asynchronous assertion that
 releases on the same edge and drives only what must fall with the port: the
 AXI4-Lite ready and valid outputs, ``m_axis_tvalid`` and the ``fe_`` output
-registers. ``trst_n`` is synchronized by an ``sfd_sync`` pair, and what the ``tck``
+registers with the stage before them. ``trst_n`` is synchronized by an ``sfd_sync`` pair, and what the ``tck``
 domain hands to ``clk`` either crosses a synchronizer or has no reset. Every
 partition synchronizes its ``rst_n`` again with its own pair.
 

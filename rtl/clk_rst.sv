@@ -72,13 +72,14 @@ module clk_rst (
     .q(tap_rst_synced)
   );
 
-  // Scan bypass. A released synchronizer holds its output high whatever test_mode does,
-  // so a test_mode change cannot glitch a released reset. That matters for tap_rst_n,
-  // since the TAP itself sets test_mode. In scan the tester holds the reset ports high
-  // while it shifts, and the synchronizers' own registers shift with the chains.
-  assign core_rst_n = (rst_n & test_mode) | core_synced;
+  // Scan bypass, in which the tester drives every reset from its port. A released port
+  // reset holds its output high whatever test_mode does, so a test_mode change cannot glitch
+  // it. That matters for tap_rst_n, since the TAP itself sets test_mode. The synchronized
+  // resets are written as a product so that the same holds for them, and in scan their
+  // synchronizers, which are scan registers, cannot reach an asynchronous clear.
+  assign core_rst_n = (rst_n | !test_mode) & (core_synced | test_mode);
   assign core_port_rst_n = (rst_n & test_mode) | core_port_synced;
-  assign axil_sync_rst_n = (axil_rst_n & test_mode) | axil_synced;
+  assign axil_sync_rst_n = (axil_rst_n | !test_mode) & (axil_synced | test_mode);
   assign axil_port_rst_n = (axil_rst_n & test_mode) | axil_port_synced;
   assign tap_rst_n = (trst_n & test_mode) | tap_rst_synced;
 

@@ -29,8 +29,9 @@ module fe_io (
     ref_data <= fe_ref_data;
   end
 
-  // The fe_ output registers are clocked from an early branch of the clock tree, so
-  // each is fed only by its neighbour in this unit, never by the long path from seq.
+  // Each fe_ output register is fed only by its neighbour in this unit, never by the long
+  // path from seq, so its input path is short. Both take the port reset, which falls with
+  // rst_n itself.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       synth_word_stage <= '0;
