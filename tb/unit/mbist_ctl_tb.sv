@@ -302,18 +302,43 @@ module mbist_ctl_tb;
     check(status[23:20] == 4'h0, "no FFT failure");
     idle_handshake();
 
-    // TAP reset in mid-handshake, then a new launch
+    // TAP reset in mid-handshake, then a new launch. The launch mask has no reset.
     clear_starts();
     launch_bist(20'h10000);
     repeat (2) @(posedge tck);
+    check(dut.request_mask == 20'h10000, $sformatf("launch mask %05x before the TAP reset", dut.request_mask));
     trst_n = 1'b0;
     repeat (4) @(posedge tck);
     #3;
     trst_n = 1'b1;
+    check(dut.request_mask == 20'h10000, $sformatf("launch mask %05x after the TAP reset", dut.request_mask));
     idle_handshake();
     launch_bist(20'h20000);
     wait_status(20'h20000, 10);
     check(starts[17] == 1, "launch after a trst_n in mid-handshake");
+    idle_handshake();
+
+    // TAP reset just before the clk edge that takes the mask. The launch may be dropped or carried
+    // out, but never for part of its mask.
+    clear_starts();
+    launch_bist(20'h40300);
+    do begin
+      @(posedge clk);
+      #0.5;
+    end while (!(dut.request_synced && !dut.request_seen));
+    #6;
+    trst_n = 1'b0;
+    @(posedge clk);
+    #0.5;
+    check(dut.engine_start == 20'h40300 || dut.engine_start == '0,
+          $sformatf("start %05x from a launch mask cut by trst_n", dut.engine_start));
+    repeat (4) @(posedge tck);
+    #3;
+    trst_n = 1'b1;
+    check(dut.request_mask == 20'h40300, $sformatf("launch mask %05x after the TAP reset", dut.request_mask));
+    repeat (200) @(posedge tck);
+    check(started() == 20'h40300 || started() == '0, $sformatf("starts %05x from a launch cut by trst_n", started()));
+    idle_handshake();
 
     $display("%0d errors", errors);
     if (errors == 0) begin

@@ -12,7 +12,9 @@ module regs_tb;
   logic         axil_rst_n = 1'b0;
   logic         axil_clk;
   logic         axil_sync_rst_n;
+  logic         axil_port_rst_n;
   logic         core_rst_n;
+  logic         core_port_rst_n;
   logic         tap_rst_n;
 
   logic [11:0]  awaddr = '0;
@@ -65,7 +67,9 @@ module regs_tb;
     .test_mode(1'b0),
     .axil_clk(axil_clk),
     .core_rst_n(core_rst_n),
+    .core_port_rst_n(core_port_rst_n),
     .axil_sync_rst_n(axil_sync_rst_n),
+    .axil_port_rst_n(axil_port_rst_n),
     .tap_rst_n(tap_rst_n)
   );
 
@@ -73,6 +77,7 @@ module regs_tb;
     .clk(clk),
     .axil_clk(axil_clk),
     .rst_n(axil_sync_rst_n),
+    .port_rst_n(axil_port_rst_n),
     .test_mode(1'b0),
     .s_axil_awaddr(awaddr),
     .s_axil_awvalid(awvalid),
@@ -110,8 +115,15 @@ module regs_tb;
     .ref_zero_clear(ref_zero_clear)
   );
 
-  // The SoC's enable register, high in every second clk cycle
-  always #4.1665 clk = !clk;
+  // The SoC's enable register, high in every second clk cycle. clk stamps its rising edges.
+  realtime clk_edge = -1.0;
+
+  always #4.1665 begin
+    if (!clk) begin
+      clk_edge = $realtime;
+    end
+    clk = !clk;
+  end
 
   always @(posedge clk) begin
     axil_clk_en <= !axil_clk_en;
@@ -142,28 +154,72 @@ module regs_tb;
     end
   end
 
-  // Protocol: no ready in reset, responses held until accepted
+  // No handshake from the port's fall until the second axil_clk edge after its release
+  logic quiet = 1'b1;
+  int   release_edges = 0;
+
+  task automatic set_axil_port(input logic value);
+    if (!value) begin
+      quiet = 1'b1;
+      release_edges = 0;
+    end
+    axil_rst_n = value;
+  endtask
+
+  function automatic logic handshake_high();
+    return awready || wready || arready || bvalid || rvalid;
+  endfunction
+
+  always @(posedge axil_clk) begin
+    if (quiet && axil_rst_n) begin
+      release_edges++;
+      quiet = (release_edges < 2);
+    end
+  end
+
+  always @(awready or wready or arready or bvalid or rvalid) begin
+    if (quiet && handshake_high()) begin
+      errors++;
+      $display("%t handshake signal high in reset: AW %b W %b AR %b B %b R %b", $time, awready, wready, arready,
+               bvalid, rvalid);
+    end
+  end
+
+  always @(negedge axil_rst_n) begin
+    #0.05;
+    if (handshake_high()) begin
+      errors++;
+      $display("%t handshake signal still high after the port fell: AW %b W %b AR %b B %b R %b", $time, awready,
+               wready, arready, bvalid, rvalid);
+    end
+  end
+
+  // The core sees the settings and tables change only on clk edges
+  always @(run or nco_freq or synth_start or synth_step or dwell_length or dwell_blank or window_value) begin
+    if ($realtime != 0.0 && $realtime != clk_edge) begin
+      errors++;
+      $display("%t core-facing register changed between clk edges", $time);
+    end
+  end
+
+  // Protocol: responses held until accepted, unless the port reset drops them
   logic       bvalid_waiting = 1'b0;
   logic       rvalid_waiting = 1'b0;
   logic [1:0] bresp_waiting;
   logic [33:0] read_waiting;
 
   always @(posedge axil_clk) begin
-    if (!axil_sync_rst_n && (awready || wready || arready || bvalid || rvalid)) begin
-      errors++;
-      $display("%t handshake signal high in reset", $time);
-    end
-    if (bvalid_waiting && (!bvalid || bresp != bresp_waiting)) begin
+    if (bvalid_waiting && axil_rst_n && (!bvalid || bresp != bresp_waiting)) begin
       errors++;
       $display("%t write response dropped or changed before it was accepted", $time);
     end
-    if (rvalid_waiting && (!rvalid || {rresp, rdata} != read_waiting)) begin
+    if (rvalid_waiting && axil_rst_n && (!rvalid || {rresp, rdata} != read_waiting)) begin
       errors++;
       $display("%t read response dropped or changed before it was accepted", $time);
     end
-    bvalid_waiting <= bvalid && !bready && axil_sync_rst_n;
+    bvalid_waiting <= bvalid && !bready;
     bresp_waiting <= bresp;
-    rvalid_waiting <= rvalid && !rready && axil_sync_rst_n;
+    rvalid_waiting <= rvalid && !rready;
     read_waiting <= {rresp, rdata};
     if (ref_zero_clear) begin
       clear_cycles++;
@@ -328,10 +384,10 @@ module regs_tb;
   task automatic reset_slave(input int cycles);
     @(posedge axil_clk);
     #1;
-    axil_rst_n = 1'b0;
+    set_axil_port(1'b0);
     repeat (cycles) @(posedge axil_clk);
     #1;
-    axil_rst_n = 1'b1;
+    set_axil_port(1'b1);
     model_reset();
   endtask
 
@@ -417,6 +473,141 @@ module regs_tb;
     reset_slave(8);
     check(!bvalid && !rvalid, "responses dropped by the reset");
   endtask
+
+  // Port reset windows. The port falls late_cycles clk cycles and offset ns after the last
+  // axil_clk edge, and is held for at least the minimum length.
+  task automatic port_fall(input int late_cycles, input realtime offset);
+    repeat (late_cycles) @(posedge clk);
+    #(offset);
+    set_axil_port(1'b0);
+  endtask
+
+  task automatic port_release();
+    repeat (7) @(posedge axil_clk);
+    #1;
+    set_axil_port(1'b1);
+    model_reset();
+    repeat (3) @(posedge axil_clk);
+    #1;
+  endtask
+
+  function automatic logic settings_match(input int step);
+    logic same;
+    same = (run == model_value[1][0]) && (nco_freq == model_value[8]) && (synth_start == model_value[9])
+           && (synth_step == model_value[10]) && (window_value == model_value[128 + step][15:0]);
+    for (int antenna = 0; antenna < 8; antenna++) begin
+      same = same && (dwell_length[16*antenna+:16] == model_value[16 + antenna][15:0])
+                  && (dwell_blank[16*antenna+:16] == model_value[16 + antenna][31:16]);
+    end
+    return same;
+  endfunction
+
+  // Idle slave: the three ready outputs fall with the port
+  task automatic reset_idle(input int late_cycles, input realtime offset);
+    @(posedge axil_clk);
+    #0.2;
+    check(awready && wready && arready, "idle slave ready before the port falls");
+    port_fall(late_cycles, offset - 0.2);
+    repeat (2) @(posedge axil_clk);
+    port_release();
+  endtask
+
+  // Both responses waiting: BVALID and RVALID fall with the port and do not come back
+  task automatic reset_responses(input int late_cycles, input realtime offset);
+    @(posedge axil_clk);
+    #1;
+    awaddr = 12'h020;
+    awvalid = 1'b1;
+    wdata = 32'h5A5A_0001;
+    wstrb = 4'b1111;
+    wvalid = 1'b1;
+    araddr = 12'h028;
+    arvalid = 1'b1;
+    @(posedge axil_clk);
+    check(awready && wready && arready, "write and read accepted before the port falls");
+    #1;
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    arvalid = 1'b0;
+    do @(posedge axil_clk); while (!(bvalid && rvalid));
+    #0.2;
+    port_fall(late_cycles, offset - 0.2);
+    repeat (2) @(posedge axil_clk);
+    port_release();
+    check(!bvalid && !rvalid, "responses dropped by the port reset");
+  endtask
+
+  // A write whose address and data were both taken before the port fell is done on the next
+  // edge, and the reset clears it with every setting and table on the second
+  task automatic reset_after_write(input int late_cycles, input realtime offset);
+    check_write(1, 32'h0000_0001, 4'b0001, 0, 0, 0);
+    check_write(9, 32'hC0FF_EE00 + 32'(late_cycles), 4'b1111, 0, 0, 0);
+    check_write(10, 32'h0000_0100, 4'b1111, 0, 0, 0);
+    check_write(16 + 2, {16'd77, 16'd1000}, 4'b1111, 0, 0, 0);
+    check_write(128 + 5, 32'h0000_1234, 4'b0011, 0, 0, 0);
+    @(negedge clk);
+    window_claim = 1'b1;
+    window_index = 7'd5;
+    @(posedge axil_clk);
+    #1;
+    awaddr = 12'h020;
+    awvalid = 1'b1;
+    wdata = 32'h1357_2468;
+    wstrb = 4'b1111;
+    wvalid = 1'b1;
+    @(posedge axil_clk);
+    check(awready && wready, "write accepted before the port falls");
+    #0.2;
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    port_fall(late_cycles, offset - 0.2);
+    #0.1;
+    check(settings_match(5), "settings held when the port falls");
+    model_write(8, 32'h1357_2468, 4'b1111);
+    @(posedge axil_clk);
+    #0.1;
+    check(settings_match(5), $sformatf("write taken before the port fell, at the first edge: NCO_FREQ %08x", nco_freq));
+    model_reset();
+    @(posedge axil_clk);
+    #0.1;
+    check(settings_match(5), $sformatf("reset values at the second edge: CTRL.run %b, NCO_FREQ %08x, SYNTH_START %08x",
+                                       run, nco_freq, synth_start));
+    @(negedge clk);
+    window_claim = 1'b0;
+    window_index = 'x;
+    port_release();
+    check(!bvalid, "response of the write done in the reset is dropped");
+    check(settings_match(5), "reset values after the release");
+  endtask
+
+  // Address taken before the port fell and data offered after it: the write is dropped
+  task automatic reset_between_channels(input int late_cycles, input realtime offset);
+    check_write(9, 32'h2222_3333, 4'b1111, 0, 0, 0);
+    @(posedge axil_clk);
+    #1;
+    awaddr = 12'h024;
+    awvalid = 1'b1;
+    @(posedge axil_clk);
+    check(awready, "address accepted before the port falls");
+    #0.2;
+    awvalid = 1'b0;
+    port_fall(late_cycles, offset - 0.2);
+    #0.1;
+    wdata = 32'h4444_5555;
+    wstrb = 4'b1111;
+    wvalid = 1'b1;
+    repeat (2) @(posedge axil_clk);
+    #0.1;
+    model_reset();
+    check(settings_match(0), $sformatf("reset values at the second edge: SYNTH_START %08x", synth_start));
+    repeat (3) @(posedge axil_clk);
+    #1;
+    wvalid = 1'b0;
+    port_release();
+    check(!bvalid && settings_match(0), "write with its data offered after the port fell is dropped");
+  endtask
+
+  realtime fall_offsets[] = '{0.3, 2.5, 4.1, 7.9};
 
   int unmapped_words[] = '{6, 7, 11, 12, 15, 24, 31, 32, 127, 256, 511, 767, 1023};
 
@@ -521,7 +712,7 @@ module regs_tb;
     model_reset();
     repeat (10) @(posedge axil_clk);
     #1;
-    axil_rst_n = 1'b1;
+    set_axil_port(1'b1);
     repeat (3) @(posedge axil_clk);
 
     // Reset values of every word
@@ -692,6 +883,18 @@ module regs_tb;
     rready = 1'b0;
     bready = 1'b0;
     model_write(16, 32'h0, 4'b1111);
+
+    // Port reset at points across the axil_clk cycle, idle, with responses waiting, after a
+    // write was taken and between a write's address and data
+    for (int late_cycles = 0; late_cycles < 2; late_cycles++) begin
+      foreach (fall_offsets[index]) begin
+        reset_idle(late_cycles, fall_offsets[index]);
+        reset_responses(late_cycles, fall_offsets[index]);
+        reset_after_write(late_cycles, fall_offsets[index]);
+        reset_between_channels(late_cycles, fall_offsets[index]);
+      end
+    end
+
     sweep_active = 1'b0;
     profile_active = 1'b0;
     ref_zero = 1'b0;

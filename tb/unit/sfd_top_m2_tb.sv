@@ -11,6 +11,7 @@ module sfd_top_m2_tb;
   localparam int PAIRS = 64;
   localparam int BINS = 512;
   localparam int SHORTEST_DWELL = 192;
+  localparam int LONG_DWELL = 2 * SHORTEST_DWELL;
   localparam int BLANK = 32;
 
   // Swap wait of the first sweep, which has nothing to drain: the last dwell's normalization and write
@@ -47,6 +48,7 @@ module sfd_top_m2_tb;
   logic [2:0]   fe_tx_sel;
   logic [63:0]  m_axis_tdata;
   logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b1;
   logic         m_axis_tlast;
   logic [5:0]   m_axis_tuser;
   logic [11:0]  s_axil_awaddr;
@@ -83,7 +85,7 @@ module sfd_top_m2_tb;
     .fe_tx_sel      (fe_tx_sel),
     .m_axis_tdata   (m_axis_tdata),
     .m_axis_tvalid  (m_axis_tvalid),
-    .m_axis_tready  (1'b1),
+    .m_axis_tready  (m_axis_tready),
     .m_axis_tlast   (m_axis_tlast),
     .m_axis_tuser   (m_axis_tuser),
     .s_axil_awaddr  (s_axil_awaddr),
@@ -177,6 +179,7 @@ module sfd_top_m2_tb;
   longint      watchdog_cycles = 0;
   logic        armed = 1'b0;
 
+  int          dwell_length = SHORTEST_DWELL;
   logic        sweep_open = 1'b0;
   int          step = 0;
   int          antenna = 0;
@@ -217,7 +220,7 @@ module sfd_top_m2_tb;
     $finish;
   endtask
 
-  // Front end: every dwell lasts the shortest dwell, antennas walk 0 to 7, and the wait
+  // Front end: every dwell lasts dwell_length cycles, antennas walk 0 to 7, and the wait
   // between sweeps is the cycles from the end of the last dwell to the next sweep's start edge
   always @(negedge clk) begin
     logic detect;
@@ -232,13 +235,13 @@ module sfd_top_m2_tb;
     if (armed) begin
       detect = fe_synth_load || fe_tx_sel != previous_tx_sel;
       last = step == STEPS - 1 && antenna == ANTENNAS - 1;
-      if (sweep_open && detect && cycle - dwell_start_cycle != SHORTEST_DWELL) begin
+      if (sweep_open && detect && cycle - dwell_start_cycle != dwell_length) begin
         fail($sformatf("dwell of step %0d antenna %0d lasted %0d cycles", step, antenna, cycle - dwell_start_cycle));
       end
-      if (sweep_open && last && cycle - dwell_start_cycle == SHORTEST_DWELL) begin
+      if (sweep_open && last && cycle - dwell_start_cycle == dwell_length) begin
         sweep_open = 1'b0;
         last_dwell_end = cycle;
-      end else if (sweep_open && !last && cycle - dwell_start_cycle > SHORTEST_DWELL) begin
+      end else if (sweep_open && !last && cycle - dwell_start_cycle > dwell_length) begin
         fail($sformatf("no dwell followed step %0d antenna %0d", step, antenna));
         sweep_open = 1'b0;
       end
@@ -283,9 +286,9 @@ module sfd_top_m2_tb;
     end
   end
 
-  // Stream: tready stays high; the beat is taken at the next rising edge
+  // Stream: a beat seen here with tready high is taken at the next rising edge
   always @(negedge clk) begin
-    if (armed && m_axis_tvalid) begin
+    if (armed && m_axis_tvalid && m_axis_tready) begin
       if (beat == 0) begin
         profile_pair = int'(m_axis_tuser);
         if (profile_pair != profiles_completed % PAIRS) begin
@@ -405,6 +408,55 @@ module sfd_top_m2_tb;
     end
   endtask
 
+  // The last sweep outlasts the drain behind it, so fetch and the FFT are idle at the end of
+  // that drain's last profile. Bins 510 and 511 are held there in the output register and the
+  // skid register, which alone must keep STATUS.profile_active high.
+  task automatic check_held_profile_end();
+    int last_profile;
+    int waited;
+    last_profile = sweeps * PAIRS - 1;
+
+    // Stop the stream once bin 509 is taken
+    while (!(profiles_completed == last_profile && beat == BINS - 2)) @(posedge clk);
+    #1ns;
+    m_axis_tready = 1'b0;
+
+    // Bin 511 leaves the FFT's output buffer
+    waited = 0;
+    while ((dut.u_fetch.busy || dut.u_ifft.busy) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    #1ns;
+    if (dut.u_fetch.busy || dut.u_ifft.busy || !m_axis_tvalid) begin
+      fail($sformatf("last beats of pair %0d held: fetch busy %b, FFT busy %b, m_axis_tvalid %b", profile_pair,
+                     dut.u_fetch.busy, dut.u_ifft.busy, m_axis_tvalid));
+    end
+
+    // Profile still in progress
+    $display("bins 510 and 511 of pair %0d held from cycle %0d, fetch and the FFT idle", profile_pair, cycle);
+    reg_expect("STATUS with the last two beats held", STATUS_ADDR, 32'h3, '1);
+    if (dut.u_fetch.busy || dut.u_ifft.busy || !m_axis_tvalid || beat != BINS - 2) begin
+      fail($sformatf("hold ended during the STATUS read: fetch busy %b, FFT busy %b, m_axis_tvalid %b, bin %0d",
+                     dut.u_fetch.busy, dut.u_ifft.busy, m_axis_tvalid, beat));
+    end
+
+    // Release, then read once the last beat has left
+    @(posedge clk);
+    #1ns;
+    m_axis_tready = 1'b1;
+    waited = 0;
+    while (profiles_completed == last_profile && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    #1ns;
+    if (profiles_completed != last_profile + 1 || m_axis_tvalid) begin
+      fail($sformatf("after the release %0d profiles, m_axis_tvalid %b", profiles_completed, m_axis_tvalid));
+    end
+    reg_expect("STATUS after the last beat", STATUS_ADDR, 32'h1, '1);
+  endtask
+
   initial begin
     logic [31:0] value;
     longint period;
@@ -445,9 +497,20 @@ module sfd_top_m2_tb;
     reg_write(CTRL_ADDR, 32'h1);
 
     // Sweeps, one swap wait read in each after the first
-    for (int sweep = 1; sweep <= sweeps + 1; sweep++) begin
+    for (int sweep = 1; sweep <= sweeps; sweep++) begin
       check_swap_wait(sweep);
     end
+
+    // Last sweep at the long dwell, written between sweeps
+    while (sweep_open) @(negedge clk);
+    dwell_length = LONG_DWELL;
+    for (int a = 0; a < ANTENNAS; a++) begin
+      reg_write(DWELL_ADDR + 12'(4 * a), 32'(BLANK << 16 | LONG_DWELL));
+    end
+    if (sweeps_started != sweeps) begin
+      fail("the last sweep started before its dwell table was written");
+    end
+    check_swap_wait(sweeps + 1);
 
     // Counters, read well away from a sweep end and a profile end
     while (!(profiles_completed >= (sweeps - 1) * PAIRS && beat == 0 && cycle > last_beat_cycle + 100)) begin
@@ -458,6 +521,7 @@ module sfd_top_m2_tb;
     check_status();
     check_profile_rate(period);
     check_swap_waits(period);
+    check_held_profile_end();
     finish_bench();
   end
 
