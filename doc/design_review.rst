@@ -862,6 +862,18 @@ run that covers the fix.
      - Fixed: a pin's shapes join the wire pieces on it (``scripts/wire_graph.py``).
        Its tests on hand-written wires fail without the join.
      - ``tests/dft/test_wire_graph.py``; the check on ``signoff-9``'s route
+   * - P37
+     - In the top's ECO stage the antenna repair's jumpers and diodes left
+       overflow at two gcells after a full route with none (GRT-0116), and its
+       next antenna round then had guides marked congested that the detailed
+       router refused (DRT-0352, run ``signoff-10``).
+     - medium
+     - Worked round, not removed. The ECO routes again with overflow allowed and
+       counts it against the detailed route hook's limit, and its antenna rounds
+       unmark the congested guides. The detailed router is left the overflow,
+       which release 1.1 meant to avoid, and the cause of the repair's local
+       overflow is not found.
+     - Run ``signoff-10``; the ECO stage of ``signoff-11``
 
 Review of the area recovery (release 1.1)
 -----------------------------------------

@@ -86,6 +86,15 @@ signoff-8           both        make signoff     +0.048    0       -0.344       
 signoff-9           both        top's ECO stage  --        --      --              2 first   0 top   fixes of P29-P31,
                                 (stopped: STA                                      route     base    P33; placed scan
                                 crash, P34)                                                  route   4.42% (was 4.63%)
+top-place-5         sfd_top     placement        --        --      --              --        --      scan port buffers
+                                                                                                      beside ports; scan
+                                                                                                      4.01% (was 4.42%)
+top-eco-2           sfd_top     ECO, sign-off    +0.452    0       +0.0026         0         0       hold in its own
+                                                                                                      fast session; 29
+                                                                                                      pass, rtl, record
+signoff-10          both        top's ECO stage  --        --      --              0 first   0 top   GRT-0116 and
+                                (stopped twice,                                    route     base    DRT-0352 in the
+                                not ended)                                                   route   ECO's antenna rounds
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -114,7 +123,10 @@ repairs and the detailed router's violations at the last pass of its ECO stage w
 partition's sign-off and the top's first global route and detailed route, and signoff-7
 the same with the north ports of finding P28. signoff-8 reports the top's full sign-off
 of its ECO variant, with its ECO stage routing every net from a new global route
-(P27); signoff-9 the top's flow with the fixes that followed, up to its ECO stage. The sign-off command's
+(P27); signoff-9 the top's flow with the fixes that followed, up to its ECO stage.
+top-place-5 reports the scan wiring share at placement; top-eco-2 the full sign-off of
+the top's ECO variant made in two sessions on signoff-9's route (P35); signoff-10 the
+stops of that ECO stage in a clean checkout, whose fixes followed. The sign-off command's
 main figures of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,
@@ -124,4 +136,5 @@ Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-rout
 release 1.1 ``area-study-1.rst``, ``top-grt-1.rst``, ``chan-place-3.rst`` (with
 chan-place-2), ``top-place-3.rst`` (with top-place-2), ``chan-route-4.rst``,
 ``top-place-4.rst``, ``top-grt-2.rst``, ``chan-route-5.rst``, ``signoff-5.rst``,
-``top-eco-1.rst``, ``signoff-6.rst``, ``signoff-7.rst``, ``signoff-8.rst`` and ``signoff-9.rst``. Pictures of each level are in ``pictures/``.
+``top-eco-1.rst``, ``signoff-6.rst``, ``signoff-7.rst``, ``signoff-8.rst``, ``signoff-9.rst``,
+``top-place-5.rst``, ``top-eco-2.rst`` and ``signoff-10.rst``. Pictures of each level are in ``pictures/``.
