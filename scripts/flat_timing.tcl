@@ -110,6 +110,15 @@ if {[catch {
   set_propagated_clock [all_clocks]
   puts "flat_timing: constraints from $sdc"
 
+  # Clear arcs are timed, since the synchronized resets clear registers that another reset
+  # domain samples, and the cleared value must settle within the cycle like any other data
+  set ::sta_preset_clr_arcs_enabled 1
+  set reset_registers [get_cells [setting RESET_REGISTERS \
+                                    "u_clk_rst/u_core_reset_sync/q* u_clk_rst/u_axil_reset_sync/q*"]]
+  if {[llength $reset_registers] != 2} {
+    error "[llength $reset_registers] synchronized reset registers found, expected 2"
+  }
+
   # Paths through any partition port cross the boundary between levels
   set boundary {}
   foreach instance $::partitions {
@@ -120,8 +129,8 @@ if {[catch {
   set rows {}
   foreach check {setup hold} {
     set delay [dict get {setup max hold min} $check]
-    foreach paths {all crossing} {
-      set through [expr {$paths eq "crossing" ? [list -through $boundary] : {}}]
+    foreach paths {all crossing reset} {
+      set through [dict get [list all {} crossing [list -through $boundary] reset [list -from $reset_registers]] $paths]
       set ends [find_timing_paths -path_delay $delay {*}$through -sort_by_slack \
                   -group_path_count 10000000 -endpoint_path_count 1 -slack_max 0.0]
       set worst [unique_ends $ends]
