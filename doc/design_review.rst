@@ -874,6 +874,22 @@ run that covers the fix.
        which release 1.1 meant to avoid, and the cause of the repair's local
        overflow is not found.
      - Run ``signoff-10``; the ECO stage of ``signoff-11``
+   * - P38
+     - With the synchronized assertion of S3, ``rst_n`` and ``axil_rst_n`` act
+       two edges after their port falls. In those two cycles the register file
+       can take a handshake that its masked outputs did not offer, and a write
+       taken there is written and cleared on the same edge. The output stage can
+       pass a beat that ``m_axis_tvalid`` did not show, so ``PROFILE_CNT`` can
+       count a last beat that left unseen before the reset clears it. The clear
+       itself reaches the registers through their clear arcs, which OpenSTA does
+       not time unless asked.
+     - low
+     - Accepted: every such value is cleared on the reset's second edge, and
+       nothing that reaches a port or a later read is changed. The flat timing
+       check times the clear arcs from both synchronized reset registers and
+       reports those paths on a row of their own.
+     - ``tb/unit/regs_tb.sv`` and ``tb/unit/axis_out_tb.sv`` (the reset window),
+       ``scripts/flat_timing.tcl`` (row ``reset``) in ``make signoff``
 
 Review of the area recovery (release 1.1)
 -----------------------------------------

@@ -50,7 +50,9 @@ module clk_rst (
 
   // Port resets. Their assertion is asynchronous, and they drive only what must fall with
   // the port: the AXI4-Lite handshake outputs, m_axis_tvalid and the fe_ output registers.
-  // They release on the same edge as the synchronized resets above.
+  // They release on the same edge as the synchronized resets above. The AXI4-Lite one also
+  // takes the port itself, so that its outputs are low from time zero in a simulation that
+  // starts with the port low and so gives its pair no clearing edge.
   sfd_sync u_core_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -80,7 +82,7 @@ module clk_rst (
   assign core_rst_n = (rst_n | !test_mode) & (core_synced | test_mode);
   assign core_port_rst_n = (rst_n & test_mode) | core_port_synced;
   assign axil_sync_rst_n = (axil_rst_n | !test_mode) & (axil_synced | test_mode);
-  assign axil_port_rst_n = (axil_rst_n & test_mode) | axil_port_synced;
+  assign axil_port_rst_n = axil_rst_n & (test_mode | axil_port_synced);
   assign tap_rst_n = (trst_n & test_mode) | tap_rst_synced;
 
 endmodule

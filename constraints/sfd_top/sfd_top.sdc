@@ -154,6 +154,14 @@ set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n axil_rst_n t
 if {$mode eq "flow"} {
   set_max_delay 40.0 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n trst_n}] -to [all_outputs]
 }
+# In func and mbist, axil_rst_n reaches the AXI4-Lite handshake outputs directly only to
+# drop them as it falls, which is asynchronous by nature, and no transfer is taken while
+# the register file is in reset. Their release comes from the register file's
+# synchronizer, whose path to them is timed as data.
+if {$mode in {func mbist}} {
+  set_false_path -from [get_ports axil_rst_n] \
+    -to [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
+}
 # Resets: hold left to the synchronizers
 set_false_path -hold -from [get_ports {rst_n axil_rst_n trst_n}]
 
