@@ -259,7 +259,9 @@ the interface now carry it.
      - ``tb/unit/reset_domains_tb.sv``, which asserts each reset between clock
        edges and fails on any crossing signal that changes outside an edge of
        the domain that samples it (it failed on the design before the fix), and
-       ``+test=resets_alone``
+       ``+test=resets_alone``. The unit bench applies each reset once, at one
+       phase, and drives no waiting WINDOW read under ``rst_n``; its list of
+       crossing signals is written by hand.
    * - S4
      - No outcome is stated for writing ``NCO_FREQ``, ``SYNTH_START`` or
        ``SYNTH_STEP`` during a sweep, nor for what the rest of a sweep uses after
