@@ -194,22 +194,26 @@ and A1 to A5.
 
 The top testbench (`tb/sfd_top_tb.sv`) was written from the specification and checks
 every profile bin by bin against the bit-exact Python model (`model/`). Its six runs
-(workload, bist, resets_alone, resets_together, backpressure, tables) take about 30 s
+(workload, bist, resets_alone, resets_together, backpressure, tables) take about a minute
 of simulation and test the partitions where they stand. A model of the SRAM macro of
-our own (`tb/models/sram_fault_model.sv`) lets the BIST run plant faults. The sign-off
-command's coverage check, in CI, reads 100% of the lines and 99.5% of the branches of the RTL as the top bench sees it, and 100% of both at the partition level (CI run on commit 8b8609b). With its
-mutants the top level catches 28 of 30 and 19 of 20 in control logic (`signoff run
---only bench,mutants`, and the sign-off run of `signoff-1`). Three survivors have
-no test at the ports, for reasons the specification gives: the Booth digit compare
-in `ifft_multiplier` stuck at 0 needs a twiddle coefficient whose top bits are 100,
-which no twiddle index gives; `dwell_last_q` of one partition stuck at 1 is ANDed
-with the other three partitions' bits, which rise in the same cycle, and only an
-assertion of `seq` sees it; `push_valid_line` of `ifft_control` without its reset
-is cleared by any reset of two or more clock edges, which the reset synchronizer
-guarantees. The sign-off command tried none of them for equivalence: its prover
-reports a loop or a cell it cannot model, which we take to be the TAP reset that
-`test_mode` gates while `tap_rst_n` resets `test_mode`. Fourteen unit benches cover the units, the FFT at 2, 3 and 4
-multipliers among them.
+our own (`tb/models/sram_fault_model.sv`) lets the BIST run plant faults. On the RTL of
+commit `a01ef1c`, the sign-off command's coverage check reads 100% of the lines and
+99.6% of the branches of the RTL as the top bench sees it, and its mutants catch 28 of
+30 and 19 of 20 in control logic (`signoff run --only lock,design,bench,coverage,mutants`).
+Three survivors are left at the top. `dwell_last_q` of one partition stuck at 1 is
+ANDed with the other three partitions' bits, which rise in the same cycle, and only an
+assertion of `seq` sees it. `push_valid_line` of `ifft_control` without its reset is
+cleared by any reset of two or more clock edges, which the reset synchronizer
+guarantees. The output stage's valid register stuck at 0 in STATUS.profile_active
+shows only while fetch and the FFT are idle and the last beats of a drain are held by
+`m_axis_tready`, which the locked bench never does; `tb/unit/sfd_top_m2_tb.sv` holds
+them there and fails on that mutant. The sign-off command tried none of them for
+equivalence: its prover reports a loop or a cell it cannot model, which we take to be
+the TAP reset that `test_mode` gates while `tap_rst_n` resets `test_mode`. Fifteen
+unit benches cover the units, the FFT at 2, 3 and 4 multipliers among them, and
+`tb/unit/reset_domains_tb.sv` asserts each reset alone between clock edges and fails
+on any signal between reset domains that changes off an edge of the clock that
+samples it (specification, Resets).
 
 Every gate-level run of the sign-off command passes on both levels' synthesized and
 final netlists, from three random starts and from all ones (run `signoff-1`). The BIST run also checks, through the SRAM model, that every macro
@@ -221,8 +225,7 @@ those checks the partition's mutants are caught 30 of 30 (`signoff run --only
 mutants` after run `chan-route-3`).
 
 On the RTL of release 1.1, `signoff run --only design,bench,coverage,mutants` passes at
-both levels (runs on commit `11d4ba5`). The top's two survivors are the release 1.0 ones
-in `sfd_chan` and `ifft_control` named above. The partition's two are
+both levels (runs on commit `11d4ba5`, and at the top again on `a01ef1c`, above). The partition's two survivors are
 `u_normalizer.low[9]` stuck at 0, which reaches a result only for a reference dump below
 2^10, which the top bench never drives, and `A_REN` of an SRAM held high, which no port
 shows. The partition's unit benches catch both: `normalizer_tb` and `sfd_chan_tb` sweep
