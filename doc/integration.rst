@@ -25,12 +25,10 @@ Pins
 
 The pin table is written from the top's final DEF by ``scripts/pin_table.py``
 (``make pin-table``), and ``make pin-table-check`` fails when the table in these
-notes differs from what that DEF gives. The table below was written from the
-floorplan of the release 1.1 top with the north pins of finding P28, built on the
-partition of run ``signoff-6``, and equals the pins of the top's routed DEF in run
-``signoff-7``, under the name of run ``signoff-8``, the release run that follows it with
-the same floorplan. The later stages do not move pins, and ``make signoff`` holds the
-table to the final DEF (``pin-table-check``).
+notes differs from what that DEF gives. The table below was written from the final
+DEF of the release 1.1 top in run ``signoff-11``. The flow's stages after the
+floorplan do not move pins, and ``make signoff`` holds the table to the final DEF
+(``pin-table-check``).
 
 Every signal pin is a 0.2 um wide rectangle that runs 1.0 um in from the die edge,
 and the table gives its centre. The front-end and AXI4-Stream pins sit 0.42 um apart
@@ -168,10 +166,11 @@ TopMetal1, which the top joins from TopMetal2.
 
 Each tap is a 30 um wide TopMetal2 spur from the die edge to the first strap of its
 rail past the FFT SRAM pair at that edge, across four straps at least, with its pin
-over the spur's end and its first strap (review finding P10). The taps stand over
-the SRAM pair, in the middles of five equal parts of its span, and each VSS tap
-stands 40 um east of a VDD tap, so the spurs of a pair are 10 um apart. The table
-gives each tap pin's centre and size.
+over the spur's end and its first strap (review finding P10). The taps stand in the
+middles of five equal parts of the partitions' span, on the manufacturing grid: the
+middle pair over the FFT SRAM pair and two pairs over each partition at that edge
+(review finding P33). Each VSS tap stands 40 um east of a VDD tap, so the spurs of a
+pair are 10 um apart. The table gives each tap pin's centre and size.
 
 .. include:: generated/pins.rst
    :start-after: .. pins: supply

@@ -2,7 +2,7 @@
 
 PIN_TABLE = doc/generated/pins.rst
 PIN_TABLE_DEF ?= $(TOP_FINAL)/6_final.def
-PIN_TABLE_RUN ?= signoff-8
+PIN_TABLE_RUN ?= signoff-11
 
 .PHONY: pin-table pin-table-check
 
