@@ -181,25 +181,11 @@ TOP_ROUTE_HOOKS = flow/sfd_top/global_route_settings.tcl flow/sfd_top/post_globa
   flow/sfd_top/pre_detail_route.tcl
 
 top-eco: top-finish
-	$(MAKE) --no-print-directory $(TOP_ECO)/slew.done
+	$(MAKE) --no-print-directory $(TOP_ECO)/eco.done
 
 $(TOP_ECO)/eco.done: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS) $(TOP_ROUTE_HOOKS) flow/sfd_top/unique_names.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfd_top/unique_names.tcl RUN_LOG_NAME_STEM=6_0_unique_names
 	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO),signoff/sfd_top.toml,sfd_top,$(TOP_ECO_FLOW),$(TOP_ECO_FLOW) CORNERS=fast)
-
-# A second repair on the ECO's own result and its extraction: the antenna diodes of the ECO's last
-# routes put two pins of one net 0.24 ns over their slew limit at slow (run signoff-11). Only the
-# nets that it changes are routed again, since their pins are no SRAM's.
-TOP_SLEW_FLOW = $(TOP_ORFS) FLOW_VARIANT=eco ECO_ROUTE_ALL=0 ECO_WRITTEN_SDC_ONLY=1 ECO_PHASE=slew
-
-$(TOP_ECO)/slew.done: $(TOP_ECO)/eco.done
-	rm -f $@
-	cp $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_2_slew_in.odb
-	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO)/6_2_slew_in.sdc
-	$(SIGNOFF) run signoff/sfd_top.toml -D variant=eco -j $(SIGNOFF_CORES) --only parasitics --out $(BUILD)/slew_parasitics/sfd_top
-	$(TOP_SLEW_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_2_slew ECO_SPEF_DIR=$(BUILD)/slew_parasitics/sfd_top/parasitics
-	$(TOP_SLEW_FLOW) do-6_final.sdc do-6_report do-gds
-	touch $@
 
 top-clean:
 	$(TOP_ORFS) clean_all

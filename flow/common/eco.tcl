@@ -5,10 +5,7 @@
 # ECO_PHASE splits the stage into two sessions for a level whose hold repair needs one corner
 # alone: "hold" repairs hold with the corners that this session loads (CORNERS = fast) and writes
 # 6_0_eco_hold.odb with the names of the nets it changed; "after_hold" starts from that database
-# and runs the rest without a hold repair. "slew" starts again from the stage's own result,
-# 6_2_slew_in.odb, on its sign-off extraction, and repairs slew, load and setup once more, for
-# the pins that the antenna diodes of its last routes put over their limits. Unset, one session
-# runs it all.
+# and runs the rest without a hold repair. Unset, one session runs it all.
 # With slow and fast loaded in one session, OpenSTA gives the generated clock axil_clk the slow
 # corner's latency up to its gate at the fast corner too, 1.55 ns for 0.72: the hold repair of
 # run signoff-9 stalled at -0.774 ns on window register scan inputs that the fast corner alone
@@ -18,16 +15,14 @@ if {[info exists ::env(ECO_PHASE)]} {
 } else {
   set ::eco_phase all
 }
-if {$::eco_phase ni {all hold after_hold slew}} {
-  utl::error FLW 934 "ECO_PHASE must be hold, after_hold or slew, not $::eco_phase"
+if {$::eco_phase ni {all hold after_hold}} {
+  utl::error FLW 934 "ECO_PHASE must be hold or after_hold, not $::eco_phase"
 }
 set ::eco_changed_nets $::env(RESULTS_DIR)/6_0_eco_hold.nets
 
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$::eco_phase eq "after_hold"} {
   load_design 6_0_eco_hold.odb 6_0_eco_hold.sdc
-} elseif {$::eco_phase eq "slew"} {
-  load_design 6_2_slew_in.odb 6_2_slew_in.sdc
 } else {
   load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 }
@@ -365,8 +360,7 @@ proc eco_repair_and_route {} {
     utl::error FLW 932 "ECO left unrouted nets"
   }
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  set sdc [expr {$::eco_phase eq "slew" ? "6_2_slew_in.sdc" : "6_0_eco_in.sdc"}]
-  file copy -force $::env(RESULTS_DIR)/$sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(RESULTS_DIR)/6_0_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 }
 
 remove_fillers
