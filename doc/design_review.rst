@@ -807,7 +807,7 @@ run that covers the fix.
        1.18 times the estimate. About 20 mm of the 188 mm runs between the
        ports and the first register row and cannot be shortened by the order.
      - medium
-     - Fixed, not yet signed off. The order trades runs of registers between
+     - Fixed: routed 4.46% in ``signoff-11``. The order trades runs of registers between
        neighbouring chains (placed 4.63% to 4.42%, ``signoff-9``, whose route
        read 4.93%). The stitch now moves the scan ports' buffers beside their
        ports: port buffering had put those of chains 8 to 11 beside the
@@ -815,7 +815,7 @@ run that covers the fix.
        Placed 4.01% (``top-place-5``). The check's own over-count is P36.
        Hops across the FFT SRAMs, about 15 mm, are not shortened.
      - ``scripts/check_chains.py``, runs ``signoff-8``, ``signoff-9``,
-       ``top-place-5``
+       ``top-place-5``, ``signoff-11``
    * - P33
      - Static drop at the full-rate sweep was 1.0041% on VSS against 1.0%, and
        0.979 to 0.9998% on the other rail and workload, worst in the far

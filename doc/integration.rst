@@ -13,8 +13,9 @@ figures taken from the layout.
 
 These notes describe release 1.1 where its layout is settled: the pins, the supply
 taps, the scan chains and the placement of the SRAMs, from the top's floorplan of run
-``signoff-5`` with the north pins moved beside the north FFT SRAM pair (finding P28). Its timing, power and sign-off figures are not yet measured, since the
-release 1.1 top has not completed its ECO stage, and the figures below that name runs
+``signoff-5`` with the north pins moved beside the north FFT SRAM pair (finding P28),
+as built in run ``signoff-11``. That run's top is not signed off (two pins over their
+slew limit), so its timing and power are not yet given here, and the figures below that name runs
 ``signoff-1`` to ``signoff-4`` are those of release 1.0, whose outline was larger
 (3,561.12 x 2,373.84 um against 3,339.84 x 2,226.42 um) and whose AXI4-Lite window
 read never waits. A window read of release 1.1 can wait while ``fetch`` drains a pair,

@@ -95,6 +95,9 @@ top-eco-2           sfd_top     ECO, sign-off    +0.452    0       +0.0026      
 signoff-10          both        top's ECO stage  --        --      --              0 first   0 top   GRT-0116 and
                                 (stopped twice,                                    route     base    DRT-0352 in the
                                 not ended)                                                   route   ECO's antenna rounds
+signoff-11          both        make signoff     +0.411    0       +0.021          0 first   0 top   reset fix; chan PASS;
+                                (reset fix),     (top)             (top)           route     ECO     top FAIL: 2 pins over
+                                every stage                                                  route   slew; scan 4.46%
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -126,7 +129,8 @@ of its ECO variant, with its ECO stage routing every net from a new global route
 (P27); signoff-9 the top's flow with the fixes that followed, up to its ECO stage.
 top-place-5 reports the scan wiring share at placement; top-eco-2 the full sign-off of
 the top's ECO variant made in two sessions on signoff-9's route (P35); signoff-10 the
-stops of that ECO stage in a clean checkout, whose fixes followed. The sign-off command's
+stops of that ECO stage in a clean checkout, whose fixes followed; signoff-11 the full
+sign-off of both levels after the reset-domain fix. The sign-off command's
 main figures of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,
@@ -137,4 +141,4 @@ release 1.1 ``area-study-1.rst``, ``top-grt-1.rst``, ``chan-place-3.rst`` (with
 chan-place-2), ``top-place-3.rst`` (with top-place-2), ``chan-route-4.rst``,
 ``top-place-4.rst``, ``top-grt-2.rst``, ``chan-route-5.rst``, ``signoff-5.rst``,
 ``top-eco-1.rst``, ``signoff-6.rst``, ``signoff-7.rst``, ``signoff-8.rst``, ``signoff-9.rst``,
-``top-place-5.rst``, ``top-eco-2.rst`` and ``signoff-10.rst``. Pictures of each level are in ``pictures/``.
+``top-place-5.rst``, ``top-eco-2.rst``, ``signoff-10.rst`` and ``signoff-11.rst``. Pictures of each level are in ``pictures/``.

@@ -113,10 +113,14 @@ if {[catch {
   # Clear arcs are timed, since the synchronized resets clear registers that another reset
   # domain samples, and the cleared value must settle within the cycle like any other data
   set ::sta_preset_clr_arcs_enabled 1
-  set reset_registers [get_cells [setting RESET_REGISTERS \
-                                    "u_clk_rst/u_core_reset_sync/q* u_clk_rst/u_axil_reset_sync/q*"]]
-  if {[llength $reset_registers] != 2} {
-    error "[llength $reset_registers] synchronized reset registers found, expected 2"
+  # Each synchronizer's output register, with any copy that the flow's repairs cloned from it
+  set reset_registers {}
+  foreach pattern [setting RESET_REGISTERS "u_clk_rst/u_core_reset_sync/q* u_clk_rst/u_axil_reset_sync/q*"] {
+    set found [get_cells $pattern]
+    if {![llength $found]} {
+      error "no synchronized reset register matches $pattern"
+    }
+    lappend reset_registers {*}$found
   }
 
   # Paths through any partition port cross the boundary between levels

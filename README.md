@@ -9,39 +9,46 @@ inverse FFT and streamed on AXI4-Stream. The block is four hardened channel
 partitions (`sfd_chan`) around a spine (`sfd_top`) with 20 SRAMs, scan and memory
 BIST.
 
-![sfd_top, routed](runs/pictures/sfd_top_release_1_1_small.png)
+![sfd_top, routed](runs/pictures/sfd_top_signoff_11_small.png)
 
-The routed top of release 1.1 after its ECO stage (run `signoff-8`, not signed off),
+The routed top of release 1.1 after its ECO stage (run `signoff-11`, commit `a01ef1c`),
 with its four partitions, two on each side of the spine, and the four FFT SRAMs at the
 spine's north and south edges. Release 1.0's routed top is in
 `runs/pictures/sfd_top_routed.png` (runs `signoff-2` and `signoff-3`).
 
 ## Status
 
-Release 1.0 is signed off. Release 1.1, which main now builds, is signed off at the
-partition and open at the top. Release 1.1 recovers area by microarchitecture and
-synthesis (see Release below). The first `make signoff` of release 1.1 that ran
-through every stage (run `signoff-8`, from a clean checkout of `a0035b4`, brought to
-`58f07f3` before the top's ECO stage) took 2 h 31 min, against 5 h 13 min for release
-1.0 (`runs/signoff-8.rst`). Its partition repeats runs `signoff-6` and `signoff-7` byte
-for byte and signs off (SIGNOFF PASS, 29 checks, and `--release`, 30 checks). Its top's
-ECO stage now routes every net from a new global route and ended clean at its 6th pass
-in 48 minutes (finding P27 fixed). The top's sign-off failed on three checks: the RTL
-check (twiddle registers that synthesis had moved behind their table, P29), hold
-(-0.344 ns at the register bus inputs in the scan modes, P30, and -0.070 ns at an FFT
-SRAM's address, P31) and DRC (supply taps off the 5 nm grid, P33). The project's checks
-failed on the scan wiring share (5.52% against 5%, P32) and on the drop of the
-full-rate sweep (1.0041% against 1.0%, P33). The fixes of P29, P30, P31 and P33 and a
-shorter scan order are committed. A run of the top with them (`signoff-9`) routed
-clean with the new supply taps and a placed scan share of 4.42% (4.63% before), and
-its ECO stage then stopped on an OpenSTA crash that the new register bus input delays
-cause when the stage reads the project's SDC over the written one (P34). Started
-again with the written SDC alone, the stage timed, but its hold repair stalled on the
-two-corner window paths of the register file and repaired no SRAM input (P35). So the
-top of release 1.1 is not signed off. The strict antenna
-probe found no violation in the release 1.1 top. Release 1.0 is
-rebuilt by checking out commit `9741440` and running `make signoff`. The rest of this
-section and the targets table give release 1.0's figures.
+Release 1.0 is signed off, and commit `9741440` rebuilds it with `make signoff`. Main
+builds release 1.1 with the reset-domain fix: `rst_n` and `axil_rst_n` now reach every
+register that another reset domain samples on a clock edge of that domain (review
+row S3, specification, Resets). Its figures come from run `signoff-11`
+(`runs/signoff-11.rst`), a `make signoff` whose partition stages ran at `ee40fcd` and
+whose top flow, ECO stage, sign-off and checks ran at `a01ef1c`, with the same
+partition inputs.
+
+- The partition signs off: SIGNOFF PASS, 29 checks, setup +0.054 ns, hold +0.031 ns,
+  95.3 mW. Its `--release` run was not made on this layout.
+- The top does not sign off: SIGNOFF FAIL, 29 checks passed, and `electrical` failed on
+  two pins of one net over their slew limit at slow (2.747 ns against 2.507 ns, the
+  input of `u_ifft/u_sram0/data_q[39]` and the `sg13g2_o21ai_1` that drives it), which
+  took antenna diodes in the ECO's last routes after its slew repair. Everything else
+  passes: setup +0.411 ns and hold +0.021 ns in every mode and corner, the RTL and
+  equivalence checks, crossings, gate-level runs, DRC, LVS, antennas, power (505.4 mW)
+  and drop.
+- The project checks on that layout pass: scan shift through all 20 chains, chains
+  and lockup latches, scan wiring 4.46% routed (finding P32 closed), four-state,
+  floorplan (54.9% of the top region), TM2.bR (closest wide pair 10.000 um), the drop
+  of both workloads (at most 0.733%, finding P33 closed), the clock report and the 46
+  hand-off views with their checks. The pin table was written again from this run's
+  DEF. The flat timing, which now also times the registers' clear arcs, stopped in the
+  run on clones of the reset registers; run again on the same layout with the fixed
+  check it gives setup +0.074 ns at slow and hold +0.021 ns, with the paths from the
+  synchronized reset registers at +3.11 ns of setup.
+- Open: the two slew pins (a second slew repair on the ECO's result is the next step),
+  `signoff run --release` at both levels, the strict antenna probe on this top, the
+  integration notes' timing and power figures of the release 1.1 top, and one clean
+  `make signoff` at the final commit. The RTL bench, unit benches, coverage and mutants
+  pass on the final RTL (CI), and `signoff/pending` holds no item.
 
 Both levels of release 1.0 are signed off by one `make signoff` from a clean checkout (run
 `signoff-3`, commit `df59123`, 5 h 13 min from 09:31 to 14:45 UTC on 2026-12-27, with
@@ -81,8 +88,9 @@ against 200 that the kit's own deck passes (finding P6).
 (`doc/design_review.rst`) lists the findings of the routing and closure passes as P1
 to P23. Figures below come from the runs named in the table, recorded in `runs/`;
 the sign-off command's main figures of each level's last recorded run are in
-`runs/signoff.csv`, which now holds those of run `signoff-8` (release 1.1, top not
-signed off).
+`runs/signoff.csv`, which now holds those of run `signoff-11` (release 1.1, top not
+signed off). The targets table below gives release 1.0's signed-off figures; the table
+under Release 1.1 gives those of `signoff-11` beside them.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -165,7 +173,7 @@ the first synthesis left in (run `area-study-1`):
 | Logic cells, top's own (target 50,000) | 61,442 | 45,156 | area-study-1 |
 | Flip-flops, partition and top | 2,078 and 6,916 | 1,761 and 6,862 | area-study-1 |
 | Partition outline | 1,225.44 x 1,130.22 um (1.385 mm2) | 1,134.24 x 1,065.96 um (1.209 mm2) | chan-place-3 |
-| Partition routed: cell area, utilization | 386,360 um2, 55.1% | 281,335 um2, 53.4% | signoff-5 |
+| Partition routed: cell area, utilization | 386,360 um2, 55.1% | 281,340 um2, 53.4% | signoff-5, signoff-11 |
 | Partition setup at slow, hold, power | +0.055 ns, +0.032 ns, 99.0 mW | +0.052 ns, +0.031 ns, 95.3 mW | signoff-5 |
 | Partition scan wiring, routed | 1.83% | 2.51% | signoff-5 |
 | Die | 3,561.12 x 2,373.84 um (8.45 mm2) | 3,339.84 x 2,226.42 um (7.436 mm2), R0 FFT pairs | top-place-3, signoff-5 |
@@ -173,22 +181,20 @@ the first synthesis left in (run `area-study-1`):
 | Top detailed route, 12 threads | 1 h 28 min | 28 min (32 min in `signoff-7`, 2 h 02 min with 36 left in `signoff-6` before finding P28) | signoff-3, signoff-8 |
 | Sweep at the shortest dwell (limit 197,000) | 196,666 cycles | 196,725 cycles | bench `+test=workload` |
 | Profile (limit 3,000) | 2,236 cycles | 2,236 cycles | bench `+test=workload` |
-| Top setup, hold, power, drop (not signed off) | see the targets table | setup +0.048 ns, hold -0.344 ns (scan modes) and -0.070 ns (func, fast), 504.1 mW, drop 0.99% (BIST) and 1.0041% (sweep, VSS) | signoff-8 |
-| Top placed cells and cell area | 80,653, 1,148,170 um2 | 60,958, 974,068 um2 | signoff-8 |
-| Flat timing of both levels, setup at slow and hold at fast | +0.076 ns, +0.037 ns | +0.048 ns, -0.070 ns (P31) | signoff-8 |
-| Top routed utilization and scan wiring | 54.7%, 4.60% | 54.1%, 5.52% (over the 5% target, P32) | signoff-8 |
+| Top setup, hold, power, drop (not signed off: two pins over slew) | see the targets table | setup +0.411 ns, hold +0.021 ns, 505.4 mW (BIST) and 498.7 mW (sweep), drop at most 0.706% (BIST) and 0.733% (sweep) | signoff-11 |
+| Top cell area | 1,148,170 um2 | 988,904 um2 | signoff-11 |
+| Flat timing of both levels, setup at slow and hold at fast | +0.076 ns, +0.037 ns | +0.074 ns (clear arcs timed too), +0.029 ns | signoff-11 |
+| Top routed utilization and scan wiring | 54.7%, 4.60% | 54.9%, 4.46% | signoff-11 |
 | `make signoff` wall time | 5 h 13 min (`signoff-3`), 7 h 07 min on a second machine (`signoff-4`) | 2 h 31 min, top not signed off | signoff-8 |
 
 The partition's scan wiring share rose because the recovery took out logic and its
 wiring but kept most chained flip-flops (1,761 against 2,078), and it stays far under
 5%.
 
-Open in release 1.1: the ECO's hold repair (P35), the top's sign-off with the
-fixes of findings P29 to P31 and P33, the scan wiring share of the top (P32, 5.52% routed in `signoff-8`, whose fix so
-far shortens the placed chains by 6.4%), `signoff run --release` at the top, the
-integration notes' timing and power figures of the top, and one clean `make signoff`
-at the final commit. The review table lists the findings of this build as P24 to P35
-and A1 to A5.
+Open in release 1.1: the top's two pins over their slew limit, `signoff run --release`
+at both levels, the strict antenna probe on the top of `signoff-11`, the integration
+notes' timing and power figures of the top, and one clean `make signoff` at the final
+commit. The review table lists the findings of this build as P24 to P38 and A1 to A5.
 
 ## Verification
 
