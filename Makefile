@@ -181,11 +181,31 @@ TOP_ROUTE_HOOKS = flow/sfd_top/global_route_settings.tcl flow/sfd_top/post_globa
   flow/sfd_top/pre_detail_route.tcl
 
 top-eco: top-finish
-	$(MAKE) --no-print-directory $(TOP_ECO)/eco.done
+	$(MAKE) --no-print-directory $(TOP_ECO)/slew.done
 
 $(TOP_ECO)/eco.done: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS) $(TOP_ROUTE_HOOKS) flow/sfd_top/unique_names.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfd_top/unique_names.tcl RUN_LOG_NAME_STEM=6_0_unique_names
 	$(call eco_stage,$(TOP_RESULTS),$(TOP_ECO),signoff/sfd_top.toml,sfd_top,$(TOP_ECO_FLOW),$(TOP_ECO_FLOW) CORNERS=fast)
+	rm -f $(TOP_ECO)/slew.done
+	cp $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_2_slew_in.odb
+	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO)/6_2_slew_in.sdc
+	$(SIGNOFF) run signoff/sfd_top.toml -D variant=eco -j $(SIGNOFF_CORES) --only parasitics --out $(TOP_SLEW_PARASITICS)
+
+# A buffer at the driver of each net that the ECO's result has over its slew or load limit on its
+# own sign-off extraction. In run signoff-11 the ECO's route of one net went about 1 mm round an
+# obstacle for 234 um between its pins, and repair_design, which plans on the placement's
+# estimate, left its o21ai_1 driver 0.24 ns over the slew limit at slow. The ECO's result and its
+# extraction are kept (6_2_slew_in), so that this stage starts from them however often it runs.
+# Only the nets that it changes are routed again.
+TOP_SLEW_PARASITICS = $(BUILD)/slew_parasitics/sfd_top
+TOP_SLEW_FLOW = $(TOP_ORFS) FLOW_VARIANT=eco ECO_ROUTE_ALL=0 ECO_WRITTEN_SDC_ONLY=1 ECO_PHASE=slew \
+  ECO_LIMIT_BUFFER=sg13g2_buf_4
+
+$(TOP_ECO)/slew.done: $(TOP_ECO)/eco.done
+	rm -f $@
+	$(TOP_SLEW_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_2_slew ECO_SPEF_DIR=$(TOP_SLEW_PARASITICS)/parasitics
+	$(TOP_SLEW_FLOW) do-6_final.sdc do-6_report do-gds
+	touch $@
 
 top-clean:
 	$(TOP_ORFS) clean_all

@@ -5,7 +5,9 @@
 # ECO_PHASE splits the stage into two sessions for a level whose hold repair needs one corner
 # alone: "hold" repairs hold with the corners that this session loads (CORNERS = fast) and writes
 # 6_0_eco_hold.odb with the names of the nets it changed; "after_hold" starts from that database
-# and runs the rest without a hold repair. Unset, one session runs it all.
+# and runs the rest without a hold repair. "slew" starts again from the stage's own result,
+# 6_2_slew_in.odb, on its sign-off extraction, and puts a buffer at the driver of each net that
+# is over its slew or load limit there (buffer_limit_violators). Unset, one session runs it all.
 # With slow and fast loaded in one session, OpenSTA gives the generated clock axil_clk the slow
 # corner's latency up to its gate at the fast corner too, 1.55 ns for 0.72: the hold repair of
 # run signoff-9 stalled at -0.774 ns on window register scan inputs that the fast corner alone
@@ -15,14 +17,16 @@ if {[info exists ::env(ECO_PHASE)]} {
 } else {
   set ::eco_phase all
 }
-if {$::eco_phase ni {all hold after_hold}} {
-  utl::error FLW 934 "ECO_PHASE must be hold or after_hold, not $::eco_phase"
+if {$::eco_phase ni {all hold after_hold slew}} {
+  utl::error FLW 934 "ECO_PHASE must be hold, after_hold or slew, not $::eco_phase"
 }
 set ::eco_changed_nets $::env(RESULTS_DIR)/6_0_eco_hold.nets
 
 source $::env(SCRIPTS_DIR)/load.tcl
 if {$::eco_phase eq "after_hold"} {
   load_design 6_0_eco_hold.odb 6_0_eco_hold.sdc
+} elseif {$::eco_phase eq "slew"} {
+  load_design 6_2_slew_in.odb 6_2_slew_in.sdc
 } else {
   load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 }
@@ -114,6 +118,71 @@ proc buffer_output_ports {} {
 }
 
 source [file join [file dirname [info script]] antenna_repair.tcl]
+
+# Pins over their max_slew or max_capacitance limit at any loaded corner, read from
+# report_check_types; a line that is neither a heading nor a violator stops the stage
+proc limit_violator_pins {} {
+  set report [file join $::env(REPORTS_DIR) eco_slew_violators.rpt]
+  report_check_types -max_slew -max_capacitance -violators -digits 4 -no_line_splits > $report
+  set stream [open $report]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set pins {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|max capacitance|Pin\s+Limit|-+$|Scene:|Corner:)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+(-[0-9.e+-]+) \(VIOLATED\)$} $line -> pin slack]} {
+      utl::error FLW 935 "unparsed line in $report: $line"
+    }
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+# A buffer at the driver of each net over its slew or load limit on the sign-off extraction
+# repair_design leaves a net whose routed wire is much longer than its placement: in run
+# signoff-11 the route from u_ifft/u_sram0/_392_ (o21ai_1, the only size) to data_q[39] went
+# about 1 mm round an obstacle for 234 um between the pins, 182 fF, and repair_design, which
+# plans on the estimate, changed nothing on it. A buffer beside the driver drives the routed wire.
+proc buffer_limit_violators {} {
+  set block [ord::get_db_block]
+  set pins [limit_violator_pins]
+  set nets {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      utl::error FLW 936 "limit violator $name is not a pin of an instance"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict set nets [$net getName] $net
+  }
+  set added 0
+  dict for {name net} $nets {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      utl::error FLW 937 "net $name over a limit has no instance driver"
+    }
+    lassign [$driver getAvgXY] ok x y
+    if {!$ok} {
+      set location [[$driver getInst] getLocation]
+      lassign $location x y
+    }
+    # insert_buffer appends a number to the names that it is given
+    set buffer [insert_buffer -buffer_cell $::env(ECO_LIMIT_BUFFER) -net $name \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_limit_buffer -net_name eco_limit_net]
+    puts "ECO: buffer [get_full_name $buffer] ($::env(ECO_LIMIT_BUFFER)) after [[$driver getInst] getName]/[[$driver getMTerm] getName] on $name"
+    incr added
+  }
+  puts "ECO: [llength $pins] pins over a limit on [dict size $nets] nets, $added buffers added"
+}
 
 # Signal nets on the macro pins within reach of the macro pins of a net
 # A net rerouted to an SRAM pin met the other nets' wires there and found no access point
@@ -244,11 +313,15 @@ proc eco_round {round} {
   }
 
   global_route -start_incremental
-  buffer_output_ports
-  repair_design_helper
-  repair_timing_helper -setup
-  if {$::eco_phase eq "all"} {
-    repair_timing_helper -hold
+  if {$::eco_phase eq "slew"} {
+    buffer_limit_violators
+  } else {
+    buffer_output_ports
+    repair_design_helper
+    repair_timing_helper -setup
+    if {$::eco_phase eq "all"} {
+      repair_timing_helper -hold
+    }
   }
   # Antennas of the routed wires, where the flow left them to this stage
   if {[check_antennas]} {
@@ -360,7 +433,8 @@ proc eco_repair_and_route {} {
     utl::error FLW 932 "ECO left unrouted nets"
   }
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  file copy -force $::env(RESULTS_DIR)/6_0_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  set sdc [expr {$::eco_phase eq "slew" ? "6_2_slew_in.sdc" : "6_0_eco_in.sdc"}]
+  file copy -force $::env(RESULTS_DIR)/$sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 }
 
 remove_fillers
