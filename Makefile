@@ -181,7 +181,7 @@ TOP_ROUTE_HOOKS = flow/sfd_top/global_route_settings.tcl flow/sfd_top/post_globa
   flow/sfd_top/pre_detail_route.tcl
 
 top-eco: top-finish
-	$(MAKE) --no-print-directory $(TOP_ECO)/slew.done
+	$(MAKE) --no-print-directory $(TOP_ECO)/hold.done
 
 $(TOP_ECO)/eco.done: $(TOP_RESULTS)/6_final.odb $(ECO_SCRIPTS) $(TOP_ROUTE_HOOKS) flow/sfd_top/unique_names.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/sfd_top/unique_names.tcl RUN_LOG_NAME_STEM=6_0_unique_names
@@ -205,6 +205,28 @@ $(TOP_ECO)/slew.done: $(TOP_ECO)/eco.done
 	rm -f $@
 	$(TOP_SLEW_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_2_slew ECO_SPEF_DIR=$(TOP_SLEW_PARASITICS)/parasitics
 	$(TOP_SLEW_FLOW) do-6_final.sdc do-6_report do-gds
+	rm -f $(TOP_ECO)/hold.done
+	cp $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_3_hold_in.odb
+	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO)/6_3_hold_in.sdc
+	$(SIGNOFF) run signoff/sfd_top.toml -D variant=eco -j $(SIGNOFF_CORES) --only parasitics --out $(TOP_HOLD_PARASITICS)
+	touch $@
+
+# The same again on the limit stage's result and its own sign-off extraction, with a hold repair
+# at the slow corner alone. The limit stage of run signoff-12 routed 13 nets again, and sign-off
+# then read hold at -0.014 ns at slow on scan_in[7] to u_regs/s_axil_rdata[7] (SCD), where run
+# signoff-11 had +0.021 ns; the next worst hold there was +0.065 ns. The slow corner is loaded
+# alone, since with slow and fast in one session the generated clock axil_clk takes the slow
+# latency at the fast corner too (finding P35); a delay added for slow only grows hold at fast.
+# The margin of 0.05 ns takes that one endpoint and none of the next.
+TOP_HOLD_PARASITICS = $(BUILD)/hold_parasitics/sfd_top
+TOP_SLOW_HOLD_MARGIN = 0.05
+TOP_HOLD_FLOW = $(TOP_ORFS) FLOW_VARIANT=eco ECO_ROUTE_ALL=0 ECO_WRITTEN_SDC_ONLY=1 ECO_PHASE=slew_hold \
+  ECO_LIMIT_BUFFER=sg13g2_buf_4 CORNERS=slow HOLD_SLACK_MARGIN=$(TOP_SLOW_HOLD_MARGIN)
+
+$(TOP_ECO)/hold.done: $(TOP_ECO)/slew.done
+	rm -f $@
+	$(TOP_HOLD_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_3_hold ECO_SPEF_DIR=$(TOP_HOLD_PARASITICS)/parasitics
+	$(TOP_HOLD_FLOW) do-6_final.sdc do-6_report do-gds
 	touch $@
 
 top-clean:

@@ -7,7 +7,9 @@
 # 6_0_eco_hold.odb with the names of the nets it changed; "after_hold" starts from that database
 # and runs the rest without a hold repair. "slew" starts again from the stage's own result,
 # 6_2_slew_in.odb, on its sign-off extraction, and puts a buffer at the driver of each net that
-# is over its slew or load limit there (buffer_limit_violators). Unset, one session runs it all.
+# is over its slew or load limit there (buffer_limit_violators). "slew_hold" does the same on the
+# slew phase's result, 6_3_hold_in.odb, and its sign-off extraction, and repairs hold too, with the
+# corners that the session loads (CORNERS = slow at the top). Unset, one session runs it all.
 # With slow and fast loaded in one session, OpenSTA gives the generated clock axil_clk the slow
 # corner's latency up to its gate at the fast corner too, 1.55 ns for 0.72: the hold repair of
 # run signoff-9 stalled at -0.774 ns on window register scan inputs that the fast corner alone
@@ -17,8 +19,8 @@ if {[info exists ::env(ECO_PHASE)]} {
 } else {
   set ::eco_phase all
 }
-if {$::eco_phase ni {all hold after_hold slew}} {
-  utl::error FLW 934 "ECO_PHASE must be hold, after_hold or slew, not $::eco_phase"
+if {$::eco_phase ni {all hold after_hold slew slew_hold}} {
+  utl::error FLW 934 "ECO_PHASE must be hold, after_hold, slew or slew_hold, not $::eco_phase"
 }
 set ::eco_changed_nets $::env(RESULTS_DIR)/6_0_eco_hold.nets
 
@@ -27,6 +29,8 @@ if {$::eco_phase eq "after_hold"} {
   load_design 6_0_eco_hold.odb 6_0_eco_hold.sdc
 } elseif {$::eco_phase eq "slew"} {
   load_design 6_2_slew_in.odb 6_2_slew_in.sdc
+} elseif {$::eco_phase eq "slew_hold"} {
+  load_design 6_3_hold_in.odb 6_3_hold_in.sdc
 } else {
   load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 }
@@ -313,8 +317,12 @@ proc eco_round {round} {
   }
 
   global_route -start_incremental
-  if {$::eco_phase eq "slew"} {
+  if {$::eco_phase in {slew slew_hold}} {
     buffer_limit_violators
+    if {$::eco_phase eq "slew_hold"} {
+      repair_timing_helper -hold
+      puts "ECO round $round after the hold repair: setup [sta::worst_slack_cmd max], hold [sta::worst_slack_cmd min]"
+    }
   } else {
     buffer_output_ports
     repair_design_helper
@@ -433,7 +441,8 @@ proc eco_repair_and_route {} {
     utl::error FLW 932 "ECO left unrouted nets"
   }
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  set sdc [expr {$::eco_phase eq "slew" ? "6_2_slew_in.sdc" : "6_0_eco_in.sdc"}]
+  set sdc [dict get {all 6_0_eco_in.sdc after_hold 6_0_eco_in.sdc slew 6_2_slew_in.sdc \
+    slew_hold 6_3_hold_in.sdc} $::eco_phase]
   file copy -force $::env(RESULTS_DIR)/$sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 }
 
