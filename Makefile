@@ -214,12 +214,15 @@ $(TOP_ECO)/slew.done: $(TOP_ECO)/eco.done
 # The same again on the limit stage's result and its own sign-off extraction, with a hold repair
 # at the slow corner alone. The limit stage of run signoff-12 routed 13 nets again, and sign-off
 # then read hold at -0.014 ns at slow on scan_in[7] to u_regs/s_axil_rdata[7] (SCD), where run
-# signoff-11 had +0.021 ns; the next worst hold there was +0.065 ns. The slow corner is loaded
-# alone, since with slow and fast in one session the generated clock axil_clk takes the slow
-# latency at the fast corner too (finding P35); a delay added for slow only grows hold at fast.
-# The margin of 0.05 ns takes that one endpoint and none of the next.
+# signoff-11 had +0.021 ns. The slow corner is loaded alone, since with slow and fast in one
+# session the generated clock axil_clk takes the slow latency at the fast corner too (finding
+# P35); a delay added for slow only grows hold at fast. The session times the inputs that the
+# SDC gives against the mean arrival of clk from the reference pin that the flow's written SDC
+# froze (u_ifft/u_sram2/rdata[11] at 2.427 ns at slow), while sign-off picks its own on the final
+# layout (2.336 ns in run signoff-12), so the session reads those inputs' hold 0.091 ns higher:
+# +0.077 ns for the path above. The margin is sign-off's 0.05 ns above that offset.
 TOP_HOLD_PARASITICS = $(BUILD)/hold_parasitics/sfd_top
-TOP_SLOW_HOLD_MARGIN = 0.05
+TOP_SLOW_HOLD_MARGIN = 0.15
 TOP_HOLD_FLOW = $(TOP_ORFS) FLOW_VARIANT=eco ECO_ROUTE_ALL=0 ECO_WRITTEN_SDC_ONLY=1 ECO_PHASE=slew_hold \
   ECO_LIMIT_BUFFER=sg13g2_buf_4 CORNERS=slow HOLD_SLACK_MARGIN=$(TOP_SLOW_HOLD_MARGIN)
 
