@@ -892,6 +892,38 @@ run that covers the fix.
        reports those paths on a row of their own.
      - ``tb/unit/regs_tb.sv`` and ``tb/unit/axis_out_tb.sv`` (the reset window),
        ``scripts/flat_timing.tcl`` (row ``reset``) in ``make signoff``
+   * - P39
+     - ``repair_design`` in the top's ECO plans on the placement's estimate, so it
+       leaves a net whose route goes round an obstacle. In run ``signoff-11`` the
+       route of ``u_ifft/u_sram0/_048_`` went about 1 mm round the SRAM
+       ``u_sram0`` for 234 um between its pins (182 fF), and its
+       ``sg13g2_o21ai_1`` driver and the register it feeds were at 2.747 ns
+       against their 2.507 ns slew limit at slow.
+     - high
+     - Fixed: a limit stage after the ECO reads the pins over a slew or load limit
+       on the ECO result's own sign-off extraction and puts a buffer beside each
+       net's driver, routing only the nets it changes (``ECO_PHASE=slew`` in
+       ``flow/common/eco.tcl``). On ``signoff-11``'s top it added one
+       ``sg13g2_buf_4``, and sign-off's ``electrical`` check passed every item
+       (worst slew 0.263 ns against 0.595 ns at slow).
+     - Run ``signoff-12`` (``electrical``); run ``signoff-13``
+   * - P40
+     - The top's ECO sessions time the inputs that the SDC gives against the mean
+       arrival of ``clk`` from the reference pin that the flow's written SDC
+       froze at an earlier stage (``u_ifft/u_sram2/rdata[11]``, 2.427 ns at
+       slow), while sign-off picks its own on the final layout (2.336 ns in run
+       ``signoff-12``). The sessions therefore read those inputs' hold 0.091 ns
+       higher than sign-off: after the limit stage sign-off read -0.014 ns at slow
+       on ``scan_in[7]`` to ``u_regs/s_axil_rdata[7]`` (SCD), which a hold repair
+       with a 0.05 ns margin read at +0.077 ns and left.
+     - high
+     - Worked round: a hold stage after the limit stage repairs hold on its result's
+       own sign-off extraction with the slow corner alone and a margin of 0.15 ns,
+       sign-off's 0.05 ns above the offset. It added 6 hold buffers on 11
+       endpoints and routed 93 nets again. The frozen reference pin itself stays:
+       the ECO reads the written SDC, since reading the project's SDC over it
+       crashed OpenSTA in run ``signoff-9``.
+     - Run ``signoff-13`` (``slack``)
 
 Review of the area recovery (release 1.1)
 -----------------------------------------

@@ -14,8 +14,8 @@ figures taken from the layout.
 These notes describe release 1.1 where its layout is settled: the pins, the supply
 taps, the scan chains and the placement of the SRAMs, from the top's floorplan of run
 ``signoff-5`` with the north pins moved beside the north FFT SRAM pair (finding P28),
-as built in run ``signoff-11``. That run's top is not signed off (two pins over their
-slew limit), so its timing and power are not yet given here, and the figures below that name runs
+as built and signed off in run ``signoff-13`` (SIGNOFF PASS at both levels). Figures
+that name ``signoff-13`` are those of release 1.1. The figures that name runs
 ``signoff-1`` to ``signoff-4`` are those of release 1.0, whose outline was larger
 (3,561.12 x 2,373.84 um against 3,339.84 x 2,226.42 um) and whose AXI4-Lite window
 read never waits. A window read of release 1.1 can wait while ``fetch`` drains a pair,
@@ -88,10 +88,11 @@ Port budgets count from the mean clock arrival at the block's registers, at each
 corner. The block's Liberty views carry the real arcs from the ``clk`` pin, tree
 latency included, so the SoC's own timing checks the boundary directly. The budgets
 below hold as long as the SoC's clock reaches its port registers close to the
-block's mean arrival. In run ``signoff-2`` that mean is 2.66 ns after the ``clk``
-pin at the slow corner, with the top's registers from 2.57 to 2.94 ns and the
-partitions' from 2.45 to 2.69 ns, and 1.19 ns at the fast corner
-(``make clock-report``).
+block's mean arrival. In run ``signoff-13`` that mean is 2.59 ns after the ``clk``
+pin at the slow corner over all 13,742 registers, with the top's registers from 2.28
+to 3.69 ns (the upper end behind the ``axil_clk`` gate) and the partitions' from 2.07
+to 2.83 ns, and 1.13 ns at the fast corner (``make clock-report``). Release 1.0's
+mean was 2.66 ns at slow and 1.19 ns at fast (run ``signoff-2``).
 
 Resets
 ------
@@ -179,7 +180,7 @@ pair are 10 um apart. The table gives each tap pin's centre and size.
 
 Where the chip grid meets the taps, TopMetal2 lines wider than 5 um must keep 5 um
 apart if they run side by side for more than 50 um (the kit's rule TM2.bR). The
-block's own closest such pair is 10.000 um apart in run ``signoff-2``
+block's own closest such pair is 10.000 um apart in runs ``signoff-2`` and ``signoff-13``
 (``scripts/check_tm2_spacing.py`` on its GDS).
 
 The static IR drop limit is 2% of the supply at 1.25 times the heavier workload,
@@ -194,15 +195,18 @@ activity from a simulation without cell delays.
 ==========================  ===============  ========  ========  ========  ================
 Workload                    Level and taps   Power     VDD drop  VSS drop  Run
 ==========================  ===============  ========  ========  ========  ================
-BIST of all 20 SRAMs        Top, TopMetal2   525.6 mW  0.624%    0.761%    ``signoff-2``
-Full-rate sweep             Top, TopMetal2   521.3 mW  0.639%    0.772%    ``signoff-2``
+BIST of all 20 SRAMs        Top, TopMetal2   505.4 mW  0.706%    0.625%    ``signoff-13``
+Full-rate sweep             Top, TopMetal2   498.7 mW  0.733%    0.662%    ``signoff-13``
+BIST of all 20 SRAMs        Partition        95.3 mW   0.103%    0.083%    ``signoff-13``
 BIST of all 20 SRAMs        Partition        99.0 mW   0.087%    0.074%    ``signoff-1``
 Full-rate sweep             Partition        30.5 mW   0.077%    0.064%    ``chan-route-2``
 ==========================  ===============  ========  ========  ========  ================
 
-The top's figures count each partition at its BIST power of 99.0 mW, in the sweep
-too, which overstates the sweep. Under BIST the top and a partition together drop at
-most 0.71% on VDD and 0.84% on VSS, within the 1.6%.
+The ``signoff-1`` and ``chan-route-2`` rows are release 1.0's partition. Release
+1.0's top figures counted each partition at its BIST power of 99.0 mW, in the sweep
+too, which overstates the sweep; how the release 1.1 top counts the partitions was
+not looked at again. In release 1.1 the top's drop and a partition's add to at most
+0.84% on VDD (0.733% + 0.103%) and 0.75% on VSS, within the 1.6%.
 
 Test access
 -----------
@@ -377,18 +381,25 @@ above, and ``make pin-table-check`` holds the pin table to the top's final DEF.
 What was run
 ------------
 
-Both levels were last built by ``make signoff`` in run ``signoff-2``, which took up the
-partition's routed database of run ``signoff-1`` (a clean checkout) and built its ECO
-stage and views and the whole top again. Both levels' ECO variants pass the sign-off
-command with SIGNOFF PASS. The results that bear on integration are these.
+Release 1.1 was last built in run ``signoff-13``: the layouts of ``make signoff`` in
+run ``signoff-11`` with the top's limit and hold stages after its ECO (runs
+``signoff-12`` and ``signoff-13``, findings P39 and P40). Both levels' ECO variants
+pass the sign-off command with SIGNOFF PASS and pass ``signoff run --release``. Release
+1.0 was built by ``make signoff`` in runs ``signoff-2`` and ``signoff-3``. The results
+that bear on integration are these; no ``make signoff`` from a clean checkout has yet
+run at the commit of ``signoff-13``.
 
 ===================================  ==================================================
-Item                                 Result in run ``signoff-2``
+Item                                 Result in run ``signoff-13``
 ===================================  ==================================================
-Setup, slow, ``func`` and ``mbist``  +0.220 ns, the ``u_fetch`` window read path
-Setup, scan modes                    +4.64 ns
-Hold, every mode and corner          +0.019 ns (fast, scan modes)
-Both levels flat                     setup +0.076 ns at slow, hold +0.037 ns at fast
+Setup, slow, ``func`` and ``mbist``  +0.411 ns, ``m_axis_tready`` to ``u_axis_out``
+Setup, scan modes                    +4.47 ns
+Hold, every mode and corner          +0.018 ns (slow, ``func`` and ``mbist``,
+                                     ``scan_in[18]`` to a window register's scan input)
+Partition                            setup +0.054 ns, hold +0.031 ns (run
+                                     ``signoff-11``'s layout)
+Both levels flat                     setup +0.074 ns and hold +0.018 ns at slow, hold
+                                     +0.029 ns at fast
 Slew, load and fanout limits         Pass
 Clocks, port skew and slew           Pass
 Antenna, routing                     Pass
@@ -401,7 +412,8 @@ Hand-off views                       SDC readback, LEF and Liberty checks pass a
 ===================================  ==================================================
 
 Memory BIST passes in the top testbench on the RTL and in the gate-level runs of the
-sign-off command on both levels' synthesized and final netlists (run ``signoff-2``). Those runs use the project's own model of the SRAM
+sign-off command on both levels' synthesized and final netlists (runs ``signoff-2`` and
+``signoff-13``). Those runs use the project's own model of the SRAM
 macro (``tb/models/sram_fault_model.sv``), so they show the engines, the hand-over
 and the TAP path, and not the macro itself. The power and drop figures are
 estimates, as stated under Power.

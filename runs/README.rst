@@ -98,6 +98,12 @@ signoff-10          both        top's ECO stage  --        --      --           
 signoff-11          both        make signoff     +0.411    0       +0.021          0 first   0 top   reset fix; chan PASS;
                                 (reset fix),     (top)             (top)           route     ECO     top FAIL: 2 pins over
                                 every stage                                                  route   slew; scan 4.46%
+signoff-12          sfd_top     limit stage,     +0.411    0       -0.014          --        0 top   slew item cleared;
+                                sign-off FAIL                                                ECO     top FAIL on one hold
+                                                                                             route   path at slow
+signoff-13          both        hold stage,      +0.411    0       +0.018          --        0 top   both levels PASS and
+                                sign-off PASS    (top)             (top)                     ECO     --release; 6 hold
+                                                                                             route   buffers
 ==================  ==========  ===============  ========  ======  ==============  ========  ======  =====================
 
 The placement runs report OpenSTA with ideal clocks; chan-route-1 and chan-route-2
@@ -130,7 +136,10 @@ of its ECO variant, with its ECO stage routing every net from a new global route
 top-place-5 reports the scan wiring share at placement; top-eco-2 the full sign-off of
 the top's ECO variant made in two sessions on signoff-9's route (P35); signoff-10 the
 stops of that ECO stage in a clean checkout, whose fixes followed; signoff-11 the full
-sign-off of both levels after the reset-domain fix. The sign-off command's
+sign-off of both levels after the reset-domain fix; signoff-12 and signoff-13 the top's
+full sign-off after its limit stage (P39) and then its hold stage (P40) on signoff-11's
+layout, their overflow column left empty since those stages route only the nets they
+change. The sign-off command's
 main figures of each level's last full run are in ``signoff.csv``.
 
 Records: ``synth-1.rst``, ``chan-place-1.rst``, ``top-place-1.rst``, ``chan-route-1.rst``,
@@ -141,4 +150,5 @@ release 1.1 ``area-study-1.rst``, ``top-grt-1.rst``, ``chan-place-3.rst`` (with
 chan-place-2), ``top-place-3.rst`` (with top-place-2), ``chan-route-4.rst``,
 ``top-place-4.rst``, ``top-grt-2.rst``, ``chan-route-5.rst``, ``signoff-5.rst``,
 ``top-eco-1.rst``, ``signoff-6.rst``, ``signoff-7.rst``, ``signoff-8.rst``, ``signoff-9.rst``,
-``top-place-5.rst``, ``top-eco-2.rst``, ``signoff-10.rst`` and ``signoff-11.rst``. Pictures of each level are in ``pictures/``.
+``top-place-5.rst``, ``top-eco-2.rst``, ``signoff-10.rst``, ``signoff-11.rst``,
+``signoff-12.rst`` and ``signoff-13.rst``. Pictures of each level are in ``pictures/``.

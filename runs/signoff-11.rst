@@ -37,8 +37,10 @@ mode::
     fail slew/func/slow_1p08V_125C: 2 pins over; worst u_ifft/u_sram0/data_q[39]$_DFF_P_/D
     2.747 ns (at most 2.507), u_ifft/u_sram0/_392_/Y 2.742 ns (at most 2.507)
 
-The driver is an ``sg13g2_o21ai_1`` 234 um from the register it feeds, and its net took
-antenna diodes in the ECO's last routes, after the ECO's slew repair. Every other check
+The driver is an ``sg13g2_o21ai_1`` 234 um from the register it feeds. An SRAM lies
+between them, so the route goes about 1 mm round it (182 fF); ``repair_design`` plans
+on the placement's estimate and left the net alone. This record first gave antenna
+diodes as the cause; the net has none (``signoff-12.rst``). Every other check
 passed: ``slack`` 84 of 84, ``rtl`` 7 of 7 (finding P29), ``drc`` and ``lvs`` (P33's taps
 on the grid), ``crossings`` 10 of 10 with the new reasons, ``gatesim`` 12 of 12 and
 ``antenna``. A second slew repair on the ECO's result was written and then taken out

@@ -84,12 +84,12 @@ hold misses and the RTL check are findings P29 to P31.
 The routed database before the ECO stage gives 5.38% (finding P32). The drop of both
 workloads, with the taps of this run:
 
-==============  ========  ==========  ==========
-Workload        Power     VDD         VSS
-==============  ========  ==========  ==========
-BIST            504.1 mW  0.9895%     0.979%
-Full-rate sweep 498.2 mW  0.99975%    1.0041% (fail)
-==============  ========  ==========  ==========
+===============  ========  ==========  ==============
+Workload         Power     VDD         VSS
+===============  ========  ==========  ==============
+BIST             504.1 mW  0.9895%     0.979%
+Full-rate sweep  498.2 mW  0.99975%    1.0041% (fail)
+===============  ========  ==========  ==============
 
 both worst in the far partitions, ``u_chan1`` and ``u_chan2`` (finding P33). The pin
 table check passed. ``make handoff`` wrote and checked the 46 views of both levels,

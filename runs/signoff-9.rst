@@ -1,5 +1,5 @@
 signoff-9: the top again with the fixes of run signoff-8, stopped in its ECO stage
-=================================================================================
+==================================================================================
 
 ``make signoff`` ran from 02:56:44 UTC at commit ``4e7ec9c`` in a copy of the clone of
 run ``signoff-8`` with its ``build/``, so that only the stages whose inputs had changed

@@ -9,46 +9,51 @@ inverse FFT and streamed on AXI4-Stream. The block is four hardened channel
 partitions (`sfd_chan`) around a spine (`sfd_top`) with 20 SRAMs, scan and memory
 BIST.
 
-![sfd_top, routed](runs/pictures/sfd_top_signoff_11_small.png)
+![sfd_top, routed](runs/pictures/sfd_top_signoff_13_small.png)
 
-The routed top of release 1.1 after its ECO stage (run `signoff-11`, commit `a01ef1c`),
-with its four partitions, two on each side of the spine, and the four FFT SRAMs at the
-spine's north and south edges. Release 1.0's routed top is in
-`runs/pictures/sfd_top_routed.png` (runs `signoff-2` and `signoff-3`).
+The signed-off top of release 1.1 (run `signoff-13`, commit `303b68a`), with its four
+partitions, two on each side of the spine, and the four FFT SRAMs at the spine's north
+and south edges. Release 1.0's routed top is in `runs/pictures/sfd_top_routed.png`
+(runs `signoff-2` and `signoff-3`).
 
 ## Status
 
-Release 1.0 is signed off, and commit `9741440` rebuilds it with `make signoff`. Main
-builds release 1.1 with the reset-domain fix: `rst_n` and `axil_rst_n` now reach every
-register that another reset domain samples on a clock edge of that domain (review
-row S3, specification, Resets). Its figures come from run `signoff-11`
-(`runs/signoff-11.rst`), a `make signoff` whose partition stages ran at `ee40fcd` and
-whose top flow, ECO stage, sign-off and checks ran at `a01ef1c`, with the same
-partition inputs.
+Release 1.0 is signed off, and commit `9741440` rebuilds it with `make signoff`.
+Release 1.1, with the reset-domain fix (`rst_n` and `axil_rst_n` now reach every
+register that another reset domain samples on a clock edge of that domain; review row
+S3, specification, Resets), is signed off at both levels in run `signoff-13`
+(`runs/signoff-13.rst`). Its layouts are those of `make signoff` in run `signoff-11`
+(partition stages at `ee40fcd`, top flow and ECO at `a01ef1c`, the same partition
+inputs), followed by the top's limit stage at `9caa074` (run `signoff-12`, finding
+P39) and its hold stage at `303b68a` (finding P40). The sign-off, checks and
+`--release` runs of `signoff-13` ran at `303b68a`.
 
-- The partition signs off: SIGNOFF PASS, 29 checks, setup +0.054 ns, hold +0.031 ns,
-  95.3 mW. Its `--release` run was not made on this layout.
-- The top does not sign off: SIGNOFF FAIL, 29 checks passed, and `electrical` failed on
-  two pins of one net over their slew limit at slow (2.747 ns against 2.507 ns, the
-  input of `u_ifft/u_sram0/data_q[39]` and the `sg13g2_o21ai_1` that drives it), which
-  took antenna diodes in the ECO's last routes after its slew repair. Everything else
-  passes: setup +0.411 ns and hold +0.021 ns in every mode and corner, the RTL and
-  equivalence checks, crossings, gate-level runs, DRC, LVS, antennas, power (505.4 mW)
-  and drop.
+- The partition: SIGNOFF PASS, 29 checks, setup +0.054 ns, hold +0.031 ns, 95.3 mW,
+  and `signoff run --release` SIGNOFF PASS, 30 checks.
+- The top: SIGNOFF PASS, 30 checks: setup +0.411 ns at slow, hold +0.018 ns (slow,
+  `scan_in[18]` to a window register's scan input), no pin over its slew, load or
+  fanout limit (worst slew 0.263 ns against 0.595 ns), DRC, LVS and antennas clean,
+  505.4 mW (BIST) and 498.7 mW (sweep), drop at most 0.733%. `signoff run --release`
+  at the top had not ended at this commit.
 - The project checks on that layout pass: scan shift through all 20 chains, chains
-  and lockup latches, scan wiring 4.46% routed (finding P32 closed), four-state,
-  floorplan (54.9% of the top region), TM2.bR (closest wide pair 10.000 um), the drop
-  of both workloads (at most 0.733%, finding P33 closed), the clock report and the 46
-  hand-off views with their checks. The pin table was written again from this run's
-  DEF. The flat timing, which now also times the registers' clear arcs, stopped in the
-  run on clones of the reset registers; run again on the same layout with the fixed
-  check it gives setup +0.074 ns at slow and hold +0.021 ns, with the paths from the
-  synchronized reset registers at +3.11 ns of setup.
-- Open: the two slew pins (a second slew repair on the ECO's result is the next step),
-  `signoff run --release` at both levels, the strict antenna probe on this top, the
-  integration notes' timing and power figures of the release 1.1 top, and one clean
-  `make signoff` at the final commit. The RTL bench, unit benches, coverage and mutants
-  pass on the final RTL (CI), and `signoff/pending` holds no item.
+  and lockup latches, scan wiring 4.44% routed, four-state, floorplan (54.9% of the
+  top region), TM2.bR (closest wide pair 10.000 um), the drop of both workloads, the
+  pin table (the table of `signoff-11` matches this DEF), the clock report and the 46
+  hand-off views with their checks, and flat timing of both levels (setup +0.074 ns
+  and hold +0.018 ns at slow, hold +0.029 ns at fast; the paths from the synchronized
+  reset registers at +3.11 ns of setup).
+- Open: no `make signoff` from a clean checkout has run at `303b68a`; the clean run
+  started at `9caa074` was stopped with the session before its top, and a clean run
+  takes about 5 h. The strict antenna probe (the kit's antenna deck with no credit for
+  a diode that only a higher metal joins, run outside the flow) finds nets in the
+  spine at cumulative ratios of 200.07 to 200.18 against 200 on the GDS of
+  `signoff-12`, which the kit's deck and sign-off pass (finding P6). Findings
+  P37 (the ECO's antenna rounds leave overflow to the detailed router) and P38 (the
+  two-edge window of the synchronized reset assertion) stay as listed. The
+  `axil_clk` gate (`u_axil_gate`, `sg13g2_slgcp_1`) drives 239 fF with a 1.5 ns slew at
+  slow, within its limit, which adds 1.1 ns of latency to the register bus. The
+  hold stage's margin covers an offset between the flow's SDC and sign-off that it
+  does not remove (P40). `signoff/pending` holds no item.
 
 Both levels of release 1.0 are signed off by one `make signoff` from a clean checkout (run
 `signoff-3`, commit `df59123`, 5 h 13 min from 09:31 to 14:45 UTC on 2026-12-27, with
@@ -88,9 +93,9 @@ against 200 that the kit's own deck passes (finding P6).
 (`doc/design_review.rst`) lists the findings of the routing and closure passes as P1
 to P23. Figures below come from the runs named in the table, recorded in `runs/`;
 the sign-off command's main figures of each level's last recorded run are in
-`runs/signoff.csv`, which now holds those of run `signoff-11` (release 1.1, top not
-signed off). The targets table below gives release 1.0's signed-off figures; the table
-under Release 1.1 gives those of `signoff-11` beside them.
+`runs/signoff.csv`, which now holds those of run `signoff-11` for the partition and
+`signoff-13` for the top (release 1.1). The targets table below gives release 1.0's
+signed-off figures; the table under Release 1.1 gives those of release 1.1 beside them.
 
 | Target (specification) | Measured | Run |
 | --- | --- | --- |
@@ -137,7 +142,7 @@ view of this release shows), the global-route overflow of 75 tracks that the det
 router clears, and the strict antenna probe's one net at 200.2 against 200 (finding
 P6), as noted in the review table and the run records.
 
-### Release 1.1, in progress
+### Release 1.1
 
 Release 1.1 keeps every port, register, TAP function and target of release 1.0, and the
 release 1.0 testbench and its top-level cases are locked. It takes the area out that
@@ -167,7 +172,7 @@ the first synthesis left in (run `area-study-1`):
 - The partition puts the tie cells of constant SRAM inputs beside their pins and keeps
   a setup margin of 0.1 ns in its repairs (run `chan-route-5`, finding P24).
 
-| Figure | Release 1.0 | Release 1.1 so far | Run |
+| Figure | Release 1.0 | Release 1.1 | Run |
 | --- | --- | --- | --- |
 | Logic cells, partition (target 16,000) | 21,866 | 12,785 | area-study-1 |
 | Logic cells, top's own (target 50,000) | 61,442 | 45,156 | area-study-1 |
@@ -181,20 +186,19 @@ the first synthesis left in (run `area-study-1`):
 | Top detailed route, 12 threads | 1 h 28 min | 28 min (32 min in `signoff-7`, 2 h 02 min with 36 left in `signoff-6` before finding P28) | signoff-3, signoff-8 |
 | Sweep at the shortest dwell (limit 197,000) | 196,666 cycles | 196,725 cycles | bench `+test=workload` |
 | Profile (limit 3,000) | 2,236 cycles | 2,236 cycles | bench `+test=workload` |
-| Top setup, hold, power, drop (not signed off: two pins over slew) | see the targets table | setup +0.411 ns, hold +0.021 ns, 505.4 mW (BIST) and 498.7 mW (sweep), drop at most 0.706% (BIST) and 0.733% (sweep) | signoff-11 |
-| Top cell area | 1,148,170 um2 | 988,904 um2 | signoff-11 |
-| Flat timing of both levels, setup at slow and hold at fast | +0.076 ns, +0.037 ns | +0.074 ns (clear arcs timed too), +0.029 ns | signoff-11 |
-| Top routed utilization and scan wiring | 54.7%, 4.60% | 54.9%, 4.46% | signoff-11 |
+| Top setup, hold, power, drop | see the targets table | setup +0.411 ns, hold +0.018 ns, 505.4 mW (BIST) and 498.7 mW (sweep), drop at most 0.706% (BIST) and 0.733% (sweep) | signoff-13 |
+| Top cell area | 1,148,170 um2 | 989,017 um2 | signoff-13 |
+| Flat timing of both levels, setup at slow and hold at fast | +0.076 ns, +0.037 ns | +0.074 ns (clear arcs timed too), +0.029 ns (+0.018 ns at slow) | signoff-13 |
+| Top routed utilization and scan wiring | 54.7%, 4.60% | 54.9%, 4.44% | signoff-13 |
 | `make signoff` wall time | 5 h 13 min (`signoff-3`), 7 h 07 min on a second machine (`signoff-4`) | 2 h 31 min, top not signed off | signoff-8 |
 
 The partition's scan wiring share rose because the recovery took out logic and its
 wiring but kept most chained flip-flops (1,761 against 2,078), and it stays far under
 5%.
 
-Open in release 1.1: the top's two pins over their slew limit, `signoff run --release`
-at both levels, the strict antenna probe on the top of `signoff-11`, the integration
-notes' timing and power figures of the top, and one clean `make signoff` at the final
-commit. The review table lists the findings of this build as P24 to P38 and A1 to A5.
+Open in release 1.1: one `make signoff` from a clean checkout at the final commit, and
+the items listed under Status. The review table lists the findings of this build as
+P24 to P40 and A1 to A5.
 
 ## Verification
 
