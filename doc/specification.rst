@@ -158,8 +158,8 @@ A reset of one domain alone does the following.
   Test-Logic-Reset through ``tms`` clears ``test_mode`` and keeps the last MBIST_CTRL
   value. It stays in Test-Logic-Reset until the second rising ``tck`` edge after
   ``trst_n`` rises, and follows ``tms`` from the third edge on. BIST engines already running carry on, and their status stays readable.
-  A launch whose handshake ``trst_n`` cuts may be dropped or carried out, and
-  MBIST_STAT shows which macros ran.
+  A launch whose handshake ``trst_n`` cuts may be dropped or carried out, so it is
+  launched again after the reset.
 
 No port accepts a transfer while the logic behind it is in reset. ``m_axis_tvalid``
 is low while the core is in reset, the AXI4-Lite ready signals are low while the
