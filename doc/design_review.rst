@@ -430,11 +430,16 @@ names the run that showed it.
        at a partition's edge, and one net inside a partition copy
        (``u_chan2/u_normalizer/net6998``, a mux select) at a ratio of 200.2
        against 200 on Metal4 and above, which the kit's own deck and the
-       sign-off antenna check pass. That probe is not part of ``make signoff``.
+       sign-off antenna check pass. On the release 1.1 top of run ``signoff-13``
+       the same probe gives 40 markers in three areas of the spine, outside the
+       partitions, at cumulative ratios of 200.07 to 200.48 against 200, which
+       the kit's deck and sign-off pass too. That probe is not part of
+       ``make signoff``.
      - Runs ``top-route-3``, ``top-route-4`` and ``top-route-5`` place them
        (910 in ``top-route-5``); the top's other antenna misses, 476 nets in the
        routed layout of ``top-route-5``, are left to its ECO stage; the strict
-       deck's probe on the top of run ``signoff-2``
+       deck's probe on the tops of runs ``signoff-2``, ``signoff-12`` and
+       ``signoff-13``
    * - P7
      - The partition's outline follows its synthesized area. A later synthesis
        came out one site (0.48 um) narrower, which moves every port on the spine
@@ -920,7 +925,10 @@ run that covers the fix.
      - Worked round: a hold stage after the limit stage repairs hold on its result's
        own sign-off extraction with the slow corner alone and a margin of 0.15 ns,
        sign-off's 0.05 ns above the offset. It added 6 hold buffers on 11
-       endpoints and routed 93 nets again. The frozen reference pin itself stays:
+       endpoints and routed 93 nets again, and sign-off's ``slack`` passed every
+       item (hold +0.018 ns at slow, on ``scan_in[18]``, which the session had
+       put at 0.15 ns or more before its route, so the offset is not a fixed
+       0.091 ns). The frozen reference pin itself stays:
        the ECO reads the written SDC, since reading the project's SDC over it
        crashed OpenSTA in run ``signoff-9``.
      - Run ``signoff-13`` (``slack``)

@@ -62,7 +62,7 @@ report, the final checks, the pin table check and both workloads' power and drop
 The strict antenna probe (the kit's antenna deck with no credit for a diode that only a
 higher metal joins, run once outside the flow, 17 minutes) on this GDS gives 40 markers
 in three areas of the spine, outside the partitions: cumulative ratios of 200.07 to
-200.18 against 200, marked on Metal2 and above. The kit's own deck and the sign-off ``antenna``
+200.48 against 200, marked on Metal2 and above. The kit's own deck and the sign-off ``antenna``
 check pass these nets (finding P6).
 
 What it decided: the limit stage stays, and a hold stage follows it (run

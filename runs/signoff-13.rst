@@ -35,7 +35,7 @@ Check                          ``sfd_chan``               ``sfd_top``
 =============================  =========================  =========================
 Sign-off                       SIGNOFF PASS, 29 (run      SIGNOFF PASS, 30
                                ``signoff-11``)
-``--release``                  SIGNOFF PASS, 30           see below
+``--release``                  SIGNOFF PASS, 30           SIGNOFF PASS, 31
 Setup at slow                  +0.054 ns                  +0.411 ns
 Hold, worst                    +0.031 ns                  +0.018 ns at slow
                                                           (``scan_in[18]`` to
@@ -65,10 +65,13 @@ slow, hold +0.029 ns at fast, and the synchronized reset paths at +3.113 ns of s
 The clock report puts the mean of all 13,742 registers at 2.59 ns at slow and
 1.13 ns at fast.
 
-Wall times: hold stage 7 min 12 s; top sign-off 32 min (6 jobs); drop of both
-workloads 12 min; hand-off 7 min; clock report 2 min; partition ``--release`` 17 min
-(4 jobs).
+The strict antenna probe (as in ``signoff-12``, 17 minutes on this GDS) gives the same
+40 markers in the same three areas of the spine as on ``signoff-12``'s GDS, at
+cumulative ratios of 200.07 to 200.48 against 200; the kit's deck and the sign-off
+``antenna`` check pass them (finding P6).
 
-Not done in this run: a ``make signoff`` from a clean checkout at this commit. The
-strict antenna probe ran on this top's GDS as well as on ``signoff-12``'s; its result
-is in the README.
+Wall times: hold stage 7 min 12 s; top sign-off 32 min (6 jobs); drop of both
+workloads 12 min; hand-off 7 min; clock report 2 min; ``--release`` 17 min for the
+partition (4 jobs) and 19 min for the top (6 jobs).
+
+Not done in this run: a ``make signoff`` from a clean checkout at this commit.

@@ -33,8 +33,8 @@ P39) and its hold stage at `303b68a` (finding P40). The sign-off, checks and
 - The top: SIGNOFF PASS, 30 checks: setup +0.411 ns at slow, hold +0.018 ns (slow,
   `scan_in[18]` to a window register's scan input), no pin over its slew, load or
   fanout limit (worst slew 0.263 ns against 0.595 ns), DRC, LVS and antennas clean,
-  505.4 mW (BIST) and 498.7 mW (sweep), drop at most 0.733%. `signoff run --release`
-  at the top had not ended at this commit.
+  505.4 mW (BIST) and 498.7 mW (sweep), drop at most 0.733%. `signoff run --release`:
+  SIGNOFF PASS, 31 checks.
 - The project checks on that layout pass: scan shift through all 20 chains, chains
   and lockup latches, scan wiring 4.44% routed, four-state, floorplan (54.9% of the
   top region), TM2.bR (closest wide pair 10.000 um), the drop of both workloads, the
@@ -45,15 +45,30 @@ P39) and its hold stage at `303b68a` (finding P40). The sign-off, checks and
 - Open: no `make signoff` from a clean checkout has run at `303b68a`; the clean run
   started at `9caa074` was stopped with the session before its top, and a clean run
   takes about 5 h. The strict antenna probe (the kit's antenna deck with no credit for
-  a diode that only a higher metal joins, run outside the flow) finds nets in the
-  spine at cumulative ratios of 200.07 to 200.18 against 200 on the GDS of
-  `signoff-12`, which the kit's deck and sign-off pass (finding P6). Findings
+  a diode that only a higher metal joins, run outside the flow) finds 40 markers
+  in three areas of the spine, at cumulative ratios of 200.07 to 200.48 against 200,
+  on the GDS of `signoff-13` as on that of `signoff-12`; the kit's deck and sign-off
+  pass them (finding P6). Findings
   P37 (the ECO's antenna rounds leave overflow to the detailed router) and P38 (the
   two-edge window of the synchronized reset assertion) stay as listed. The
   `axil_clk` gate (`u_axil_gate`, `sg13g2_slgcp_1`) drives 239 fF with a 1.5 ns slew at
   slow, within its limit, which adds 1.1 ns of latency to the register bus. The
   hold stage's margin covers an offset between the flow's SDC and sign-off that it
   does not remove (P40). `signoff/pending` holds no item.
+
+Release 1.1 against the specification's targets (release 1.0's figures are in the
+targets table further down):
+
+| Target (specification) | Measured, release 1.1 | Run |
+| --- | --- | --- |
+| 120 MHz at slow, 1.08 V, 125 C, with OCV, all four modes | partition setup +0.054 ns; top setup +0.411 ns in `func` and `mbist`, +4.47 ns in the scan modes | signoff-11, signoff-13 |
+| Hold at slow and fast, every mode | partition +0.031 ns; top +0.018 ns (slow); flat across both levels +0.018 ns at slow, +0.029 ns at fast | signoff-11, signoff-13 |
+| Slew, load and fanout within Liberty's limits | every pin at both levels, every mode and corner | signoff-11, signoff-13 |
+| One profile per 3,000 cycles; one 64-pair sweep per 197,000 | 2,236 cycles; 196,725 cycles | bench `+test=workload` |
+| Static IR drop 0.6% in a partition, 1.0% at the top, at the heavier workload | partition 0.103% (BIST, 95.3 mW); top 0.706% and 0.625% (BIST, 505.4 mW), 0.733% and 0.662% (sweep, 498.7 mW) | signoff-13 |
+| 20 scan chains within 5% of the longest, lockup latches, scan nets under 5% | top chains of 684 and 685 (99.9%), partition 4 of 440; a latch at each of 32 crossings; top scan wiring 4.44% routed | signoff-13 |
+| TopMetal2 wide-line spacing (TM2.bR) | closest pair 10.000 um; DRC and LVS clean at both levels | signoff-13 |
+| Utilization about 54% | partition 53.4%, top region 54.9% (band 53.0 to 55.0%), routed | signoff-11, signoff-13 |
 
 Both levels of release 1.0 are signed off by one `make signoff` from a clean checkout (run
 `signoff-3`, commit `df59123`, 5 h 13 min from 09:31 to 14:45 UTC on 2026-12-27, with
@@ -144,6 +159,14 @@ P6), as noted in the review table and the run records.
 
 ### Release 1.1
 
+Release 1.1 is the block as signed off in run `signoff-13` (`runs/signoff-13.rst`),
+whose sign-off and release runs ran at commit `303b68a`:
+
+| Level | `signoff run --release` | Setup, slow | Hold, worst |
+| --- | --- | --- | --- |
+| `sfd_chan` | SIGNOFF PASS, 30 checks | +0.054 ns | +0.031 ns |
+| `sfd_top` | SIGNOFF PASS, 31 checks | +0.411 ns | +0.018 ns |
+
 Release 1.1 keeps every port, register, TAP function and target of release 1.0, and the
 release 1.0 testbench and its top-level cases are locked. It takes the area out that
 the first synthesis left in (run `area-study-1`):
@@ -179,7 +202,7 @@ the first synthesis left in (run `area-study-1`):
 | Flip-flops, partition and top | 2,078 and 6,916 | 1,761 and 6,862 | area-study-1 |
 | Partition outline | 1,225.44 x 1,130.22 um (1.385 mm2) | 1,134.24 x 1,065.96 um (1.209 mm2) | chan-place-3 |
 | Partition routed: cell area, utilization | 386,360 um2, 55.1% | 281,340 um2, 53.4% | signoff-5, signoff-11 |
-| Partition setup at slow, hold, power | +0.055 ns, +0.032 ns, 99.0 mW | +0.052 ns, +0.031 ns, 95.3 mW | signoff-5 |
+| Partition setup at slow, hold, power | +0.055 ns, +0.032 ns, 99.0 mW | +0.054 ns, +0.031 ns, 95.3 mW | signoff-11 |
 | Partition scan wiring, routed | 1.83% | 2.51% | signoff-5 |
 | Die | 3,561.12 x 2,373.84 um (8.45 mm2) | 3,339.84 x 2,226.42 um (7.436 mm2), R0 FFT pairs | top-place-3, signoff-5 |
 | Top scan wiring share (under 5%) | 4.50% placed, 4.60% routed | 4.58% placed (5.37% before the U-shaped chains) | top-place-4, signoff-5 |
@@ -190,7 +213,7 @@ the first synthesis left in (run `area-study-1`):
 | Top cell area | 1,148,170 um2 | 989,017 um2 | signoff-13 |
 | Flat timing of both levels, setup at slow and hold at fast | +0.076 ns, +0.037 ns | +0.074 ns (clear arcs timed too), +0.029 ns (+0.018 ns at slow) | signoff-13 |
 | Top routed utilization and scan wiring | 54.7%, 4.60% | 54.9%, 4.44% | signoff-13 |
-| `make signoff` wall time | 5 h 13 min (`signoff-3`), 7 h 07 min on a second machine (`signoff-4`) | 2 h 31 min, top not signed off | signoff-8 |
+| `make signoff` wall time | 5 h 13 min (`signoff-3`), 7 h 07 min on a second machine (`signoff-4`) | no clean run of the final flow; the top's flow and ECO took 2 h 30 min, its limit and hold stages 11 and 7 min | signoff-11 to signoff-13 |
 
 The partition's scan wiring share rose because the recovery took out logic and its
 wiring but kept most chained flip-flops (1,761 against 2,078), and it stays far under
