@@ -74,4 +74,11 @@ Wall times: hold stage 7 min 12 s; top sign-off 32 min (6 jobs); drop of both
 workloads 12 min; hand-off 7 min; clock report 2 min; ``--release`` 17 min for the
 partition (4 jobs) and 19 min for the top (6 jobs).
 
+The two stages were then built again by ``make`` at commit ``b4827da`` (target
+``hold.done``, 15 min 47 s) in the same folder, from ``signoff-11``'s ECO result and the
+extraction of it that ``signoff-12`` used. The limit stage's result, ``6_3_hold_in.odb``,
+equals the final database of ``signoff-12`` byte for byte, and the final DEF, netlist
+and SDC equal those of ``signoff-13``. The GDS files differ and were not compared
+further.
+
 Not done in this run: a ``make signoff`` from a clean checkout at this commit.

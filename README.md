@@ -42,9 +42,11 @@ P39) and its hold stage at `303b68a` (finding P40). The sign-off, checks and
   hand-off views with their checks, and flat timing of both levels (setup +0.074 ns
   and hold +0.018 ns at slow, hold +0.029 ns at fast; the paths from the synchronized
   reset registers at +3.11 ns of setup).
-- Open: no `make signoff` from a clean checkout has run at `303b68a`; the clean run
-  started at `9caa074` was stopped with the session before its top, and a clean run
-  takes about 5 h. The strict antenna probe (the kit's antenna deck with no credit for
+- `make` at `b4827da` built the limit and hold stages again from `signoff-11`'s ECO
+  result: the final DEF, netlist and SDC equal those of `signoff-13` byte for byte.
+- Open: no `make signoff` from a clean checkout has run at `303b68a` or later; the
+  clean run started at `9caa074` was stopped before its top, and a clean run takes
+  about 5 h. The strict antenna probe (the kit's antenna deck with no credit for
   a diode that only a higher metal joins, run outside the flow) finds 40 markers
   in three areas of the spine, at cumulative ratios of 200.07 to 200.48 against 200,
   on the GDS of `signoff-13` as on that of `signoff-12`; the kit's deck and sign-off
